@@ -165,8 +165,16 @@ global_connect
 # ============================================================================
 # Trunk rule
 # ============================================================================
-# Nets of the tree that drive only tree buffers get double width and spacing.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Nets of the tree that drive only tree buffers get double spacing. The kit's
+# width tables allow no wire of double width on M4 to M7.
+set widths {}
+set spacings {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  lappend widths [$layer getName] [expr {double([$layer getWidth]) / $dbu}]
+  lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
 
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -8,7 +8,6 @@ read_constraints 0
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
 proc plain_name {inst} {
@@ -116,7 +115,6 @@ set columns [expr {$chain_count / 2}]
 proc cut_by_count {units index sizes} {
   set sorted [lsort -integer -index $index $units]
   set groups {}
-  set group {}
   set filled 0
   set target 0
   set position 0
@@ -219,12 +217,8 @@ proc serpentine {units} {
     set along [expr {$band % 2 == 0 ? $x : -$x}]
     lappend keyed [list $band $along $unit]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 1 $keyed] {
-    lappend ordered $entry
-  }
   set flops {}
-  foreach entry [lsort -integer -index 0 $ordered] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend flops {*}[lindex $entry 2 2]
   }
   return $flops
