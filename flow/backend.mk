@@ -71,12 +71,15 @@ cts: $(RESULT_DIR)/cts.odb
 # Signals from M2, clocks from M4, both up to M7. Pins are reached on M1.
 export SIGNAL_LAYERS         := M2-$(MAX_ROUTING_LAYER)
 export CLOCK_LAYERS          := M4-$(MAX_ROUTING_LAYER)
-export ROUTING_ADJUSTMENT    := 0.25
+# Capacity held back from global route, by layer. M2 and M3 carry the pin
+# escapes of dense logic and are held back most, which leaves detailed route
+# room to resolve them.
+export ROUTING_ADJUSTMENTS   := M2 0.45 M3 0.35 M4-$(MAX_ROUTING_LAYER) 0.25
 export CONGESTION_ITERATIONS := 100
 export BACKEND_SLEW_MARGIN   := 10
 export BACKEND_CAP_MARGIN    := 10
 
-groute_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(CONGESTION_ITERATIONS) \
+groute_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) \
                   $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(cts_SETTINGS)
 
 $(STAMP_DIR)/groute.stamp: $(RESULT_DIR)/cts.odb $(FUNC_SDC) flow/groute.tcl flow/common_be.tcl
@@ -110,7 +113,7 @@ droute: $(RESULT_DIR)/route.odb
 # make eco ECO=1 repairs the routed database, and finish then starts from it
 ECO ?= 0
 
-eco_SETTINGS = $(SIGNAL_LAYERS) $(DROUTE_THREADS) $(FILL_CELLS) $(cts_SETTINGS)
+eco_SETTINGS = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(DROUTE_THREADS) $(FILL_CELLS) $(cts_SETTINGS)
 
 $(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/route.odb $(FUNC_SDC) flow/eco.tcl flow/common_be.tcl
 

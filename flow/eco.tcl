@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 remove_fillers
 global_route -start_incremental
 

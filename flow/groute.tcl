@@ -14,7 +14,9 @@ file mkdir $reports
 # ============================================================================
 # Signals stay on M7 and below, M8 and M9 carry the supply mesh
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 pin_access
 global_route \

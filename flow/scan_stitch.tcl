@@ -231,6 +231,87 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set apb_order [serpentine $apb_units]
 
 # ============================================================================
+# Chain ends
+# ============================================================================
+# Every chain ends on a flop whose next state the reset decides, so that no
+# scan_out pin is unknown after reset. Such a flop is one whose D pin is
+# driven by a gate that reads a reset net: the output of a reset
+# synchronizer, or a buffer or inverter of it. Of these, the one nearest to
+# the chain's last flop moves to the end. Synchronizer stages never move.
+set reset_nets {}
+set frontier {}
+foreach inst $flops {
+  if {[regexp {rst_sync\.stage2_q} [plain_name $inst]]} {
+    lappend frontier [[$inst findITerm QN] getNet]
+  }
+}
+if {[llength $frontier] == 0} {
+  error "scan_stitch: no reset synchronizer found"
+}
+while {[llength $frontier] > 0} {
+  set frontier [lassign $frontier net]
+  if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
+  dict set reset_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+proc is_reset_flop {inst} {
+  if {[regexp {sync.*\.stage[12]_q} [plain_name $inst]]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"
+          && [dict exists $::reset_nets [[$input getNet] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc end_on_reset_flop {order label} {
+  lassign [center [lindex $order end]] end_x end_y
+  set best -1
+  set nearest inf
+  set index 0
+  foreach inst $order {
+    if {[is_reset_flop $inst]} {
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $index
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan_stitch: $label holds no flop that the reset decides"
+  }
+  set chosen [lindex $order $best]
+  return [list {*}[lreplace $order $best $best] $chosen]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain != $apb_chain} {
+    lset chains $chain [end_on_reset_flop [lindex $chains $chain] "chain $chain"]
+  }
+}
+set apb_order [end_on_reset_flop $apb_order "the apb_clk flops"]
+
+# ============================================================================
 # Stitching
 # ============================================================================
 set touched_nets {}
@@ -469,6 +550,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {[regexp {\.stage1_q} [plain_name [lindex $traced end]]]} {
     error "scan_stitch: chain $chain ends on a synchronizer's first stage"
+  }
+  if {![is_reset_flop [lindex $traced end]]} {
+    error "scan_stitch: chain $chain ends on [plain_name [lindex $traced end]], which the reset does not decide"
   }
   lappend lines [format "chain %d  %5d flops" $chain [llength $traced]]
 }

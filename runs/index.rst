@@ -70,3 +70,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 8,253 (second pass)
      - 55,297
      - route-lpe1.rst
+   * - route-ndr
+     - 2b74e56
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - -33.8
+     - -131.4
+     - -2.3 (FF)
+     - none
+     - 0
+     - 57,388
+     - route-ndr.rst

@@ -9,31 +9,33 @@ chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz 
 
 ![Placed layout, run place-lpe1](runs/place-lpe1.png)
 
-The figures below come from commit 19dd412 and the later runs named in runs/index.rst. The design is not
-signed off: detailed routing has not converged yet, and sign-off has run only on the RTL and the placed
-database.
+The figures below come from commit 19dd412 (RTL and bench), commit 2b74e56 (layout, run route-ndr) and
+the runs named in runs/index.rst. The design is not signed off: the full sign-off run on the routed layout
+(route-ndr) ended SIGNOFF FAIL on slack, crossings, electrical, clocks and record; every layout check and
+every logic check of the final netlist passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | `signoff --only bench`, commit 19dd412 |
-| setup at SS, `func`, placed | WNS no worse than -45 ps | +1.1 ps (ideal clocks) | place-lpe1 |
-| setup at SS, global route | no negative slack | -8.5 ps, 3 endpoints in the predictor | route-lpe1 |
-| hold at FF, global route | no negative slack | +6.0 ps | route-lpe1 |
-| global route overflow | none | none | route-lpe1 |
-| detailed route | no marker | 8,253 markers after the second pass (25,296 after the first), stopped | route-lpe1 |
-| core_clk skew at registers | own limit 89 ps (10% of the period) | 57.3 ps, insertion 333 ps mean | route-lpe1 |
-| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops | route-lpe1 |
-| setup and hold at SS and FF, routed | no negative slack | not measured yet | none |
-| placed cells | about 50,000 | 53,432 | place-lpe1 |
+| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-ndr sign-off |
+| setup at SS, `func`, routed | no negative slack | -33.8 ps, 12 endpoints (TT +88.4, FF +131.9) | route-ndr |
+| hold at FF, `func`, routed | no negative slack | -2.3 ps, 4 macro write-data pins | route-ndr |
+| hold, `shift` mode | no negative slack | -170 ps at SS, 32 APB-to-config endpoints | route-ndr |
+| global route overflow | none | none | route-ndr |
+| detailed route | no marker | 0 violations after ten passes | route-ndr |
+| DRC, LVS, antennas | clean | pass | route-ndr sign-off |
+| static IR drop | 2.5% per rail | 1.94% (13.6 mV) | route-ndr sign-off |
+| power, sustained workload | reported | 54.1 mW (35.4 mW macros) | route-ndr sign-off |
+| core_clk skew at registers | own limit 89 ps (10% of the period) | 57.3 ps at the tree of route-lpe1; not yet measured on route-ndr | route-lpe1 |
+| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-ndr |
+| reset, four-state | no control output unknown | fails: scan_out unknown after reset (seven chains end on flops without a reset) | route-ndr |
+| placed cells | about 50,000 | 53,432 placed, 57,388 routed | place-lpe1, route-ndr |
 | synthesized cells | at most 150,000 | 54,917 | synth-lpe1 |
 | starting utilization | 54% | 53.84% | place-lpe1 |
 | outline | 2:1 | 198.72 x 99.36 um die | place-lpe1 |
 | SLVT share | at most 32% of cells | 0% (SLVT not offered up to placement) | place-lpe1 |
-| static IR drop | 2.5% per rail | not measured yet | none |
 | testbench | every run passes | 11 of 11 runs | `make test` |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | `make test` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed below) | `make test` |
-| DRC, LVS, antennas | clean | not run yet | none |
 
 ## Status
 
@@ -45,11 +47,15 @@ the RTL of every unit at full size, the testbench with eleven runs, the constrai
 through placement with the bit-slice stage. `LANES_PER_ENGINE` is 1, set from the trial synthesis
 (runs/sizing.rst).
 
-Open: detailed routing, which left 8,253 markers after its second pass and was stopped (runs/route-lpe1.rst
-gives the cause and the next fix), and after it the ECO, fill, GDS, the hand-off views and the sign-off of the layout; the
-scan shift simulation, the four-state simulation, the Vt count and the bit-slice report on the final netlist
-and database. The scripts for every one of these stages and checks are written; the clock tree, scan
-stitching and global route have run. Every open sign-off item stands in signoff/pending with its reason. The
+Open: the layout of run route-ndr (runs/route-ndr.rst) routed with 0 violations and passed the layout checks
+(placement, macros, grid, routing, antenna, DRC, LVS, power, IR) and the netlist checks (gatesim, equiv, rtl,
+structure). Still open, each in signoff/pending with its figure: setup at SS (-33.8 ps) and hold at FF
+(-2.3 ps) in `func`, hold in `shift` (-170 ps), the scan_clk port skew (228 ps against 200 ps), the scan_out
+crossing and the four-state reset check (chains ending on flops without a reset), port buffers on 60 APB
+ports, the recorded run, the bit-slice report and the Vt count on the final database. The ECO stage and the
+hand-off views have not run. flow/scan_stitch.tcl and the global-route layer adjustments changed after
+route-ndr (commit after 2b74e56): a rerun of those reached global route with +0.9 ps setup and no overflow,
+and its detailed route has not run. Flat timing across a hierarchy does not apply to this flat block. The
 stereo windows pair at most three hits each, a stated limit of the design (specification section 9), so a
 window with four or more hits loses pairings.
 
