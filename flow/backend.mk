@@ -48,11 +48,29 @@ export CTS_CLUSTER_DIAMETER := 40
 export MACRO_GATE_CELL      := ICGx8DC_ASAP7_75t_R
 export MACRO_CLOCK_BUFFER   := BUFx16f_ASAP7_75t_L
 
-# Margins of every repair after the tree, in ps
-export BACKEND_SETUP_MARGIN := 10
-export BACKEND_HOLD_MARGIN  := 6
+# Delay ahead of the APB tree's root: the cell, how close to the core tree's
+# mean arrival at SS (ps), and the most buffers the chain may take
+export CTS_ROOT_DELAY_CELL     := BUFx4_ASAP7_75t_L
+export APB_LATENCY_TOLERANCE   := 10
+export APB_LATENCY_MAX_BUFFERS := 40
+
+# Clock buffers ahead of a register that misses setup: the most for one
+# register, and the delay (ps) that one is reckoned to add
+export USEFUL_SKEW_MAX  := 2
+export USEFUL_SKEW_STEP := 20
+
+# The buffer at each port that is not a clock
+export PORT_BUFFER_CELL := BUFx4_ASAP7_75t_R
+
+# Margins of every repair after the tree, in ps. Route-ndr lost 35 ps of
+# setup on the intake's ty paths and 8 ps of hold on macro write data from
+# global route to the extracted layout.
+export BACKEND_SETUP_MARGIN := 30
+export BACKEND_HOLD_MARGIN  := 12
 
 cts_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(MACRO_GATE_CELL) $(MACRO_CLOCK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+               $(CTS_ROOT_DELAY_CELL) $(APB_LATENCY_TOLERANCE) $(APB_LATENCY_MAX_BUFFERS) $(PORT_BUFFER_CELL) \
+               $(USEFUL_SKEW_MAX) $(USEFUL_SKEW_STEP) \
                $(BACKEND_SETUP_MARGIN) $(BACKEND_HOLD_MARGIN) $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS) \
                $(CLOCK_WIRE_LAYER) $(DONT_USE_CELLS)
 
@@ -94,7 +112,7 @@ groute: $(RESULT_DIR)/groute.odb
 # ============================================================================
 # Detailed route
 # ============================================================================
-export DROUTE_THREADS ?= 8
+export DROUTE_THREADS ?= 12
 
 droute_SETTINGS = $(SIGNAL_LAYERS) $(DROUTE_THREADS)
 
