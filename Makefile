@@ -69,6 +69,120 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
 .PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice own-checks
 
 # ============================================================================
+# Own checks on spoiled inputs
+# ============================================================================
+# Each case runs one own check, unchanged, on a good input and on copies
+# spoiled in one place. The good input must reach a verdict and every spoiled
+# one must FAIL. Good inputs are named in the recipes and never as
+# prerequisites, so these targets rebuild no stage.
+BAD_DIR      := $(BUILD_DIR)/own-checks-bad
+BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan
+
+BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
+BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
+BAD_FLOP     := g_lane[0].u_lane.u_queue.head_valid_q
+
+reset_sim_VERDICT  := --verdict RESET_X
+scan_shift_VERDICT := --verdict SCAN_SHIFT
+vt_mix_VERDICT     := --verdict VT_MIX
+clock_tree_VERDICT := --verdict CLOCK_TREE
+bitslice_VERDICT   := --verdict BITSLICE
+floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
+
+# $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
+expect = python3 scripts/expect_verdict.py --case $(1) --input $(2) --expect $(3) $($(1)_VERDICT) \
+           --log $(BAD_DIR)/$(1)/$(2).log --summary $(BAD_VERDICTS) --
+
+# $(call spoil,EDIT,SOURCE,TARGET) writes an edited copy of a database
+spoil = mkdir -p $(dir $(3)); \
+        BAD_CASE=$(1) BAD_SOURCE=$(2) BAD_TARGET=$(3) $(OPENROAD) scripts/make_bad_inputs.tcl > $(3).log 2>&1 \
+          || { tail -5 $(3).log; exit 1; }; \
+        grep '^make_bad_inputs:' $(3).log
+
+reset_sim_run  = python3 scripts/reset_sim.py --out $(BAD_DIR)/reset_sim/$(1) \
+                   --report $(BAD_DIR)/reset_sim/$(1)/reset_x.txt
+scan_shift_run = python3 scripts/scan_shift_sim.py --out $(BAD_DIR)/scan_shift/$(1) \
+                   --report $(BAD_DIR)/scan_shift/$(1)/scan_shift.txt
+
+bad-reset-sim:
+	@python3 scripts/make_bad_inputs.py reset --netlist $(SYNTH_NETLIST) --flop '$(BAD_FLOP)' \
+	  --out $(BAD_DIR)/reset_sim/no_reset.v
+	@status=0; \
+	$(call expect,reset_sim,good,verdict) $(call reset_sim_run,good) --netlist $(SYNTH_NETLIST) || status=1; \
+	$(call expect,reset_sim,no_reset,fail) $(call reset_sim_run,no_reset) \
+	  --netlist $(BAD_DIR)/reset_sim/no_reset.v || status=1; \
+	exit $$status
+
+bad-scan-shift:
+	@$(call spoil,netlist,$(BAD_GOOD_ODB),$(BAD_NETLIST))
+	@python3 scripts/make_bad_inputs.py swap --chains $(SCAN_CHAIN_FILE) --chain 0 --position 600 \
+	  --out $(BAD_DIR)/scan_shift/swapped.txt
+	@python3 scripts/make_bad_inputs.py cut --netlist $(BAD_NETLIST) --chains $(SCAN_CHAIN_FILE) --chain 3 \
+	  --position 600 --out $(BAD_DIR)/scan_shift/cut.v
+	@status=0; \
+	$(call expect,scan_shift,good,verdict) $(call scan_shift_run,good) \
+	  --netlist $(BAD_NETLIST) --chains $(SCAN_CHAIN_FILE) || status=1; \
+	$(call expect,scan_shift,swapped,fail) $(call scan_shift_run,swapped) \
+	  --netlist $(BAD_NETLIST) --chains $(BAD_DIR)/scan_shift/swapped.txt || status=1; \
+	$(call expect,scan_shift,cut,fail) $(call scan_shift_run,cut) \
+	  --netlist $(BAD_DIR)/scan_shift/cut.v --chains $(SCAN_CHAIN_FILE) || status=1; \
+	exit $$status
+
+bad-vt-mix:
+	@$(call spoil,vt_mix,$(BAD_GOOD_ODB),$(BAD_DIR)/vt_mix/slvt.odb)
+	@status=0; \
+	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/vt_mix/good \
+	  $(call expect,vt_mix,good,verdict) $(OPENROAD) scripts/check_vt_mix.tcl || status=1; \
+	CHECK_ODB=$(BAD_DIR)/vt_mix/slvt.odb CHECK_REPORT_DIR=$(BAD_DIR)/vt_mix/slvt \
+	  $(call expect,vt_mix,slvt,fail) $(OPENROAD) scripts/check_vt_mix.tcl || status=1; \
+	exit $$status
+
+# placed.odb stands for a database whose tree is missing
+bad-clock-tree:
+	@$(call spoil,root,$(BAD_GOOD_ODB),$(BAD_DIR)/clock_tree/root.odb)
+	@status=0; \
+	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/good \
+	  $(call expect,clock_tree,good,verdict) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
+	CHECK_ODB=$(BAD_DIR)/clock_tree/root.odb CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/root \
+	  $(call expect,clock_tree,root,fail) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
+	CHECK_ODB=$(PLACED_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/no_tree \
+	  $(call expect,clock_tree,no_tree,fail) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
+	exit $$status
+
+bad-bitslice:
+	@$(call spoil,bitslice,$(BAD_GOOD_ODB),$(BAD_DIR)/bitslice/moved.odb)
+	@status=0; \
+	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/bitslice/good \
+	  $(call expect,bitslice,good,verdict) $(OPENROAD) scripts/check_bitslice.tcl || status=1; \
+	CHECK_ODB=$(BAD_DIR)/bitslice/moved.odb CHECK_REPORT_DIR=$(BAD_DIR)/bitslice/moved \
+	  $(call expect,bitslice,moved,fail) $(OPENROAD) scripts/check_bitslice.tcl || status=1; \
+	exit $$status
+
+bad-floorplan:
+	@$(call spoil,floorplan,$(PLACED_ODB),$(BAD_DIR)/floorplan/turned.odb)
+	@status=0; \
+	$(call expect,floorplan,good,verdict) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	PLACED_ODB=$(BAD_DIR)/floorplan/turned.odb \
+	  $(call expect,floorplan,turned,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Every case runs, and the verdicts of all of them are listed at the end
+own-checks-bad:
+	@mkdir -p $(BAD_DIR)
+	@rm -f $(BAD_VERDICTS)
+	@stopped=""; \
+	for case in $(BAD_CASES); do \
+	  $(MAKE) --no-print-directory bad-$$case || stopped="$$stopped bad-$$case"; \
+	done; \
+	echo; \
+	cat $(BAD_VERDICTS) 2>/dev/null || true; \
+	if [ -n "$$stopped" ]; then echo "OWN_CHECKS_BAD FAIL in$$stopped"; exit 1; fi; \
+	echo "OWN_CHECKS_BAD PASS"
+
+.PHONY: own-checks-bad $(foreach case,$(BAD_CASES),bad-$(case))
+
+# ============================================================================
 # Checks
 # ============================================================================
 test:

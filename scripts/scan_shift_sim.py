@@ -88,6 +88,69 @@ def chain_inversions(chains, masters):
     return inversions
 
 
+# Cells a scan path may pass between two flops, by prefix, input and output
+PATH_CELLS = (("BUF", "A", "Y"), ("INV", "A", "Y"), ("HB", "A", "Y"), ("DLL", "D", "Q"))
+
+
+def netlist_links(path):
+    """Cell and pin nets of every instance, loads of every net, and assigns."""
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    loads = {}
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    for match in statement.finditer(text):
+        if match.group(1) == "module":
+            continue
+        name = match.group(2).lstrip("\\")
+        pins = {pin: net.strip().lstrip("\\")
+                for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3))}
+        instances[name] = (match.group(1), pins)
+        for pin, net in pins.items():
+            if net:
+                loads.setdefault(net, []).append((name, pin))
+    assigned = {}
+    for target, source in re.findall(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", text, re.M):
+        assigned.setdefault(source.lstrip("\\"), []).append(target.lstrip("\\"))
+    return instances, loads, assigned
+
+
+def chain_order(path, chains):
+    """First position of each chain where the netlist's order leaves the list."""
+    # A list with two flops swapped shifts just as the right one does, so the
+    # simulation alone never sees it
+    instances, loads, assigned = netlist_links(path)
+
+    def next_flop(net):
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            pending += assigned.get(net, [])
+            for name, pin in loads.get(net, []):
+                cell, pins = instances[name]
+                if pin == "SI":
+                    return name
+                for prefix, source, drain in PATH_CELLS:
+                    if cell.startswith(prefix) and pin == source and pins.get(drain):
+                        pending.append(pins[drain])
+        return None
+
+    departures = {}
+    for chain, flops in chains.items():
+        net = f"scan_in[{chain}]"
+        for position, listed in enumerate(flops):
+            found = next_flop(net) if net else None
+            if found != listed:
+                departures[chain] = (position, found)
+                break
+            net = instances[found][1].get("QN")
+    return departures
+
+
 # ============================================================================
 # Patterns
 # ============================================================================
@@ -105,7 +168,8 @@ def main():
     header = ["# scan_shift.txt : scan shift check, written by scripts/scan_shift_sim.py",
               "# scan_en = 1, core_clk and apb_clk from one tester clock, every flop from X.",
               f"# The chains shift the longest chain's length plus {MARGIN} bits. Each bit must leave",
-              "# scan_out after exactly its chain's length, inverted once per SDFH stage."]
+              "# scan_out after exactly its chain's length, inverted once per SDFH stage.",
+              "# Traced from scan_in through SI and QN, the netlist must meet the flops in listed order."]
     lines = []
     try:
         gate_models.require_file(BENCH, "bench")
@@ -115,6 +179,7 @@ def main():
         chains = read_chains(arguments.chains, arguments.count)
         masters = instance_masters(arguments.netlist)
         inversions = chain_inversions(chains, masters)
+        departures = chain_order(arguments.netlist, chains)
         lockups = sum(1 for master in masters.values() if master.startswith("DLL"))
 
         longest = max(len(flops) for flops in chains.values())
@@ -176,13 +241,17 @@ def main():
                 errors += 1
                 if first_error is None:
                     first_error = (edge - length, observed[edge][column], expected)
-        chain_failed = errors > 0 or measured != length
+        chain_failed = errors > 0 or measured != length or chain in departures
         failed = failed or chain_failed
         verdict = "pass"
         if chain_failed:
             verdict = "FAIL"
             if first_error:
                 verdict += f" first at pattern bit {first_error[0]}: {first_error[1]} for {first_error[2]}"
+            if chain in departures:
+                position, found = departures[chain]
+                verdict += (f"{',' if first_error else ''} netlist reaches {found or 'no flop'} at position "
+                            f"{position}, list has {flops[position]}")
         lines.append(f"{chain:>5} {length:>7} {str(measured):>9} {'yes' if inversions[chain] else 'no':>8} "
                      f"{cycles + 1 - length:>6} {errors:>7}  {verdict}")
 

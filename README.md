@@ -86,6 +86,7 @@ scripts/check_floorplan.tcl.
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | all of the above |
 | `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
 
 Thread counts are pinned by `THREADS` (4 by default). Each stage reruns when the content of its inputs changes.
