@@ -226,3 +226,41 @@ routing layers         signals on M1 to M7, supply pins on M9
 scan chains            once stitched, 8 chains from scan_in to scan_out holding every scan flop,
                        lengths within 4 flops
 =====================  ==========================================================================
+
+9. Clock tree, ports and repair
+===============================
+
+Both trees are built by flow/cts.tcl from LVT buffers (BUFx4 to BUFx12) with clusters of 20 sinks within
+40 um, and clock wires are estimated on M5. The bank and queue macros leave the root before the tree is
+built and are hung afterwards from the net above the leaf nearest their clock pins, through their own gate
+or a BUFx16f, so that they are clocked with the registers. Nets of the tree that drive only tree buffers
+take the ``clock_trunk`` rule, which doubles the spacing on every layer.
+
+In shift mode one tester clock drives both clock pins. The APB tree holds a few hundred registers and
+arrives about 250 ps before the core tree, which put the APB registers outside the port-skew window of
+shift mode and made the APB-to-configuration data paths miss hold by the same amount (run route-ndr).
+Buffers are therefore placed between the ``apb_clk`` pin and the APB root until the APB tree's mean arrival
+at SS reaches the core tree's. The following table gives the figures of run route-ports at the clock-tree
+stage.
+
+============================  ===========================================================
+item                          value
+============================  ===========================================================
+core_clk mean arrival, SS     327.3 ps
+apb_clk mean arrival, SS      76.6 ps with no delay, 338.4 ps behind 11 BUFx4 buffers
+port buffers                  326, one BUFx4 beside every pin except the two clocks
+useful skew                   one clock buffer ahead of the ready registers of ingest 0 and 3
+repair margins                30 ps setup and 12 ps hold, from the clock tree on
+============================  ===========================================================
+
+Every port except the clocks meets a buffer of its own placed beside its pin, and an output's other
+loads inside the block stay on the driver's side of that buffer. Setup repair after the tree runs without
+buffer removal, so these buffers stay. The input paths of the ingest ready registers carry the port budget
+of 580 ps and the port buffer, and sizing left ingest 0 at -7.6 ps. A register that still misses setup
+after repair, whose outputs keep at least 30 ps of slack and whose inputs at least 10 ps of hold, gets one
+clock buffer ahead of its clock pin, at most two.
+
+The margins follow run route-ndr, which lost 35 ps of setup on the intake's ty paths and 8 ps of hold on
+macro write data between global route and the extracted layout. The ECO stage (flow/eco.tcl) then runs
+twice on the routed database, first for hold in shift mode, whose paths the func-mode repairs never see
+(the reset synchronizers' first stages, -45 ps at SS at global route), and then for setup and hold in func.

@@ -205,6 +205,17 @@ gds: $(FINAL_GDS)
 .PHONY: gds
 
 # ============================================================================
+# Picture
+# ============================================================================
+$(RESULT_DIR)/final.png: $(FINAL_ODB) flow/picture.tcl
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/picture.log
+
+picture: $(RESULT_DIR)/final.png
+
+.PHONY: picture
+
+# ============================================================================
 # Views
 # ============================================================================
 # One session per corner; the SS session also writes the abstract, the
