@@ -48,3 +48,18 @@ set_input_delay  {*}$scan_reference -max 1200 $inputs
 set_input_delay  {*}$scan_reference -min 0    $inputs
 set_output_delay {*}$scan_reference -max 1200 [all_outputs]
 set_output_delay {*}$scan_reference -min 0    [all_outputs]
+
+# ============================================================================
+# Resets
+# ============================================================================
+# Both reset pins stay asynchronous in shift mode, and each feeds only the
+# first stages of its synchronizers, as in func mode. These get one scan_clk
+# period and no hold check. With a hold check, the delay that shift mode
+# asked for broke the func-mode bound on the same pins by 100 ps.
+set core_reset_stage [get_pins u_core_rst_sync.stage1_q*/D]
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
+
+set apb_reset_stages [get_pins {u_apb_rst_sync.stage1_q*/D u_cfg_rst_sync.stage1_q*/D}]
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_stages
+set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_stages

@@ -129,25 +129,24 @@ droute: $(RESULT_DIR)/route.odb
 # ECO
 # ============================================================================
 # Two rounds on the routed database: hold in shift mode, whose paths the
-# func-mode repairs never see, then setup and hold in func. ECO=0 finishes
-# the routed database as it is.
+# func-mode repairs never see, then setup and hold in func, which routes the
+# block again. ECO=0 finishes the routed database as it is.
 ECO ?= 1
-export ECO_NEIGHBOUR_UM := 3
 
-eco_SETTINGS       = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(DROUTE_THREADS) $(FILL_CELLS) $(cts_SETTINGS) \
-                     $(ECO_NEIGHBOUR_UM)
+eco_SETTINGS       = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) \
+                     $(FILL_CELLS) $(cts_SETTINGS)
 eco_shift_SETTINGS = $(eco_SETTINGS)
 
 $(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(SHIFT_SDC) flow/eco.tcl flow/common_be.tcl
 
 $(RESULT_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.stamp
-	ECO_NAME=eco_shift ECO_INPUT=$(RESULT_DIR)/route.odb ECO_OUTPUT=$@ ECO_SDC=$(SHIFT_SDC) ECO_CHECKS=hold \
+	ECO_NAME=eco_shift ECO_INPUT=$(RESULT_DIR)/route.odb ECO_OUTPUT=$@ ECO_SDC=$(SHIFT_SDC) ECO_CHECKS=hold ECO_ROUTE=0 \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_shift.log
 
 $(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(FUNC_SDC) flow/eco.tcl flow/common_be.tcl
 
 $(RESULT_DIR)/eco.odb: $(STAMP_DIR)/eco.stamp
-	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_OUTPUT=$@ ECO_SDC=$(FUNC_SDC) ECO_CHECKS='setup hold' \
+	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_OUTPUT=$@ ECO_SDC=$(FUNC_SDC) ECO_CHECKS='setup hold' ECO_ROUTE=1 \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco.log
 
 eco: $(RESULT_DIR)/eco.odb

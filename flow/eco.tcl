@@ -18,20 +18,11 @@ lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" before hold ss [sta::worst
 # ============================================================================
 # Repair
 # ============================================================================
-# Every cell that the repair adds, resizes or moves has its nets routed
-# again. Pin swaps, cloning and buffer removal would change nets without
-# leaving such a mark, so they are left out.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
 remove_fillers
-global_route -start_incremental
 
 set options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 if {"setup" in $::env(ECO_CHECKS)} {
@@ -55,86 +46,65 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-lappend lines [format "%-10s %d cells added, resized or moved, %d nets rerouted" $round $changed [dict size $touched]]
+lappend lines [format "%-10s %d cells added, resized or moved" $round $changed]
 
 # ============================================================================
 # Route
 # ============================================================================
-# A routed neighbour of a patch can lose its pin access (DRT-1231). The
-# second attempt also reroutes every net of the cells within
-# ECO_NEIGHBOUR_UM of a changed cell.
-set route_options [list \
-  -output_drc $::env(RESULT_DIR)/reports/${round}_drc.rpt \
-  -verbose 1]
-set_thread_count $::env(DROUTE_THREADS)
-if {[catch {detailed_route {*}$route_options} message]} {
-  puts "eco: detailed route stopped ($message), rerouting the neighbours of the patch"
-  set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq $now} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr neighbours
-        }
-      }
-      break
+# In a new session detailed route starts again from the guides of every net
+# and took the routed wires for obstacles (1.5 million markers at 90% of its
+# first pass), so the routing round removes every signal wire and routes the
+# whole block again. The round before it leaves its changes unrouted.
+set violations "not routed"
+if {$::env(ECO_ROUTE)} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $neighbours neighbouring nets rerouted"
-  detailed_route {*}$route_options
-}
-set violations [drt::detailed_route_num_drvs]
-set_thread_count $::env(THREADS)
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  pin_access
+  global_route \
+    -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(RESULT_DIR)/reports/${round}_congestion.rpt
+
+  set_thread_count $::env(DROUTE_THREADS)
+  detailed_route \
+    -output_drc $::env(RESULT_DIR)/reports/${round}_drc.rpt \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set_thread_count $::env(THREADS)
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
 
 write_db $::env(ECO_OUTPUT)
 
 # ============================================================================
 # Reports
 # ============================================================================
-read_extracted $::env(RESULT_DIR)/${round}_after.spef
+# An unrouted round is timed on the parasitics it read, and its new nets on
+# none
+if {$::env(ECO_ROUTE)} {
+  read_extracted $::env(RESULT_DIR)/${round}_after.spef
+}
 lappend lines {*}[report_slack after]
 lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" after hold ss [sta::worst_slack -min -scene ss]]
 lappend lines "drc        $violations violations after detailed route"
