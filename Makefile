@@ -61,8 +61,8 @@ check-vt-mix: $(FINAL_ODB)
 report-clock-tree: $(RESULT_DIR)/cts.odb
 	CHECK_ODB=$(RESULT_DIR)/cts.odb THREADS=2 $(OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_clock_tree.log
 
-check-bitslice: $(RESULT_DIR)/route.odb
-	CHECK_ODB=$(RESULT_DIR)/route.odb $(OPENROAD) scripts/check_bitslice.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_bitslice.log
+check-bitslice: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_bitslice.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_bitslice.log
 
 own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice
 
@@ -195,7 +195,7 @@ early: $(PLACED_ODB)
 ci: test early check-floorplan reset-sim
 
 # The own checks run even when the sign-off run fails, and either failure fails the target
-signoff: $(FINAL_ODB) $(FINAL_GDS)
+signoff: $(FINAL_ODB) $(FINAL_GDS) views picture
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) own-checks || status=1; \

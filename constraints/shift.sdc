@@ -60,6 +60,8 @@ set core_reset_stage [get_pins u_core_rst_sync.stage1_q*/D]
 set_max_delay $scan_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
 
+# The APB reset pin feeds the first stages of the APB and configuration
+# synchronizers, with the same bound
 set apb_reset_stages [get_pins {u_apb_rst_sync.stage1_q*/D u_cfg_rst_sync.stage1_q*/D}]
 set_max_delay $scan_period -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_stages
 set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_stages

@@ -15,7 +15,26 @@ set block [ord::get_db_block]
 # stage already filled takes none.
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# global_connect passes over dont-touch cells, which left the APB clock's
+# delay buffers without supply pins. No repair follows, so the mark goes.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "finish: [llength $unconnected] supply pins on no net, such as [lrange $unconnected 0 4]"
+}
 
 # ============================================================================
 # Final database

@@ -80,3 +80,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 0
      - 57,388
      - route-ndr.rst
+   * - route-ports
+     - this record's commit
+     - GDS, ECO and full sign-off (SIGNOFF PASS)
+     - +4.0
+     - 0
+     - +1.3 (FF)
+     - none
+     - 0
+     - 59,188
+     - route-ports.rst

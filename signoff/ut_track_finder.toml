@@ -88,6 +88,12 @@ modes  = ["func"]
 reason = "reset pins, asynchronous at the pin, each through a two-flop synchronizer in every domain it clears"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_apb_slave.*"]
+to     = ["scan_out[2]"]
+reason = "chain 2 ends on an apb_clk flop, which drives only the scan output pin; in func mode nothing inside samples that pin, and the tester reads it in shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.req_q*", "u_config.ack_q*"]
 reason = "four-phase request and acknowledge levels between apb_clk and core_clk"

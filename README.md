@@ -7,33 +7,36 @@ x-u-v-x combination with a three-parameter line in two fit lanes and emits the t
 chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz (891.26 ps) at SS, 0.63 V,
 100 C, built by the project's own Yosys and OpenROAD scripts.
 
-![Placed layout, run place-lpe1](runs/place-lpe1.png)
+![Routed layout, run route-ports](runs/route-ports.png)
 
-The figures below come from commit 19dd412 (RTL and bench), commit 2b74e56 (layout, run route-ndr) and
-the runs named in runs/index.rst. The design is not signed off: the full sign-off run on the routed layout
-(route-ndr) ended SIGNOFF FAIL on slack, crossings, electrical, clocks and record; every layout check and
-every logic check of the final netlist passed.
+The figures below come from commit 19dd412 (RTL and bench, frozen at 3f24024) and from run route-ports
+(layout and sign-off), whose flow is that of the commit that adds runs/route-ports.rst. The full sign-off
+run on that layout, `signoff run signoff/ut_track_finder.toml` in both modes (`func`, `shift`) at SS, TT
+and FF, ended SIGNOFF PASS, and every own script passed on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-ndr sign-off |
-| setup at SS, `func`, routed | no negative slack | -33.8 ps, 12 endpoints (TT +88.4, FF +131.9) | route-ndr |
-| hold at FF, `func`, routed | no negative slack | -2.3 ps, 4 macro write-data pins | route-ndr |
-| hold, `shift` mode | no negative slack | -170 ps at SS, 32 APB-to-config endpoints | route-ndr |
-| global route overflow | none | none | route-ndr |
-| detailed route | no marker | 0 violations after ten passes | route-ndr |
-| DRC, LVS, antennas | clean | pass | route-ndr sign-off |
-| static IR drop | 2.5% per rail | 1.94% (13.6 mV) | route-ndr sign-off |
-| power, sustained workload | reported | 54.1 mW (35.4 mW macros) | route-ndr sign-off |
-| core_clk skew at registers | own limit 89 ps (10% of the period) | 57.3 ps at the tree of route-lpe1; not yet measured on route-ndr | route-lpe1 |
-| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-ndr |
-| reset, four-state | no control output unknown | fails: scan_out unknown after reset (seven chains end on flops without a reset) | route-ndr |
-| placed cells | about 50,000 | 53,432 placed, 57,388 routed | place-lpe1, route-ndr |
-| synthesized cells | at most 150,000 | 54,917 | synth-lpe1 |
+| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-ports sign-off |
+| setup, `func`, routed | no negative slack | SS +4.0 ps, TT +95.2 ps, FF +139.3 ps | route-ports sign-off |
+| hold, `func`, routed | no negative slack | FF +1.3 ps, TT +20.0 ps, SS +39.9 ps | route-ports sign-off |
+| hold, `shift`, routed | no negative slack | FF +1.3 ps, TT +16.7 ps, SS +34.9 ps | route-ports sign-off |
+| port skew | 44.6 ps (`func`), 200 ps (`shift`) | 28.2 ps, 46.3 ps at SS | route-ports sign-off |
+| global route overflow | none | none | route-ports |
+| detailed route | no marker | 0 violations (7 passes, 39 min on 12 threads) | route-ports |
+| DRC, LVS | clean | pass (0 judged markers) | route-ports sign-off |
+| static IR drop | 2.5% per rail | 1.94% on VDD (13.6 mV), 1.66% on VSS | route-ports sign-off |
+| power, sustained workload | reported | 54.1 mW at TT (35.4 mW macros) | route-ports sign-off |
+| core_clk skew at registers | own limit 89.1 ps (10% of the period) | 57.0 ps | route-ports, `make report-clock-tree` |
+| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-ports |
+| reset, four-state | no control output unknown | none unknown, synthesized and final netlists | route-ports |
+| bit-slice registers | unmoved after routing | 1,842 registers, none moved | route-ports |
+| placed cells | about 50,000 | 59,188 after routing and ECO | route-ports |
+| synthesized cells | at most 150,000 | 54,925 | route-ports sign-off |
 | starting utilization | 54% | 53.84% | place-lpe1 |
+| routed utilization | reported | 61.2% of the core | route-ports sign-off |
 | outline | 2:1 | 198.72 x 99.36 um die | place-lpe1 |
-| SLVT share | at most 32% of cells | 0% (SLVT not offered up to placement) | place-lpe1 |
-| testbench | every run passes | 11 of 11 runs | `make test` |
+| SLVT share | at most 32% of cells | 0% (LVT 5.97%) | route-ports |
+| testbench | every run passes | 11 of 11 runs | route-ports sign-off |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | `make test` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed below) | `make test` |
 
@@ -42,29 +45,27 @@ every logic check of the final netlist passed.
 The RTL is frozen at commit 3f24024 with a 198.72 x 99.36 um die (runs/rtl-freeze.rst).
 
 Closed: the specification (doc/specification.rst), the interface (doc/interface.rst), the review table
-(doc/design_review.rst), the floorplan derivation (doc/floorplan.rst), the reference model and its cases,
-the RTL of every unit at full size, the testbench with eleven runs, the constraints of both modes, and the flow
-through placement with the bit-slice stage. `LANES_PER_ENGINE` is 1, set from the trial synthesis
+(doc/design_review.rst), the floorplan and clock-tree derivation (doc/floorplan.rst), the reference model
+and its cases, the RTL of every unit at full size, the testbench with eleven runs, the constraints of both
+modes, and the whole flow from synthesis to GDS with scan stitching, clock trees, routing, a scripted ECO
+stage in two rounds (shift-mode hold, then func setup and hold) and the hand-off views. Run route-ports
+(runs/route-ports.rst) passed the full sign-off, and the own scripts (scan shift, four-state reset, Vt
+count, clock tree, bit-slice report) passed on it; `make own-checks-bad` shows each of them failing on a
+spoiled input. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis
 (runs/sizing.rst).
 
-Open: the layout of run route-ndr (runs/route-ndr.rst) routed with 0 violations and passed the layout checks
-(placement, macros, grid, routing, antenna, DRC, LVS, power, IR) and the netlist checks (gatesim, equiv, rtl,
-structure). Still open, each in signoff/pending with its figure: setup at SS (-33.8 ps) and hold at FF
-(-2.3 ps) in `func`, hold in `shift` (-170 ps), the scan_clk port skew (228 ps against 200 ps), the scan_out
-crossing and the four-state reset check (chains ending on flops without a reset), port buffers on 60 APB
-ports, the recorded run, the bit-slice report and the Vt count on the final database. The ECO stage and the
-hand-off views have not run. flow/scan_stitch.tcl and the global-route layer adjustments changed after
-route-ndr (commit after 2b74e56): a rerun of those reached global route with +0.9 ps setup and no overflow,
-and its detailed route has not run. Flat timing across a hierarchy does not apply to this flat block. The
-stereo windows pair at most three hits each, a stated limit of the design (specification section 9), so a
-window with four or more hits loses pairings.
+Open: the timing margins are thin (hold +1.3 ps at FF, setup +4.0 ps at SS), which leaves nothing for the
+few ps that timing inside a larger design can add. The ECO's func round routes the whole block again,
+because detailed route in a new session does not keep the routed wires. The hand-off views are written
+but not read back by any tool. Flat timing across a hierarchy does not apply, because the block is flat.
+The stereo windows pair at most three hits each, a stated limit of the design (specification section 9),
+so a window with four or more hits loses pairings. The macro timing views are typical only, so their paths,
+power and IR drop are estimates.
 
 Three mutants of the draw survive, and no legal stimulus shows them. A bank clock gate's reset term changes
 only clock edges without an access, whose read data nothing uses. A carry bit of lane 0's Y rounding sum is
 always 0 for the coefficients of the specification. The capture condition of the APB request in the core
 domain, stuck open, reloads data that the APB side holds stable for the whole handshake.
-
-Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Tools
 
@@ -85,11 +86,14 @@ scripts/check_floorplan.tcl.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | all of the above |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make gds` | the back end: scan stitching, clock trees, global and detailed route, the ECO rounds, fill and GDS |
+| `make views` | hand-off views: abstract LEF, Liberty at SS and FF (one session a corner, from the SDC without its driving cell), netlist, SPEF, SDC |
+| `make own-checks` | scan shift, four-state reset, Vt count, clock tree and bit-slice report on the built layout |
+| `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks (about 3 hours) |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
 
-Thread counts are pinned by `THREADS` (4 by default). Each stage reruns when the content of its inputs changes.
+Thread counts are pinned by `THREADS` (4 by default) and `DROUTE_THREADS` (12, detailed route and the ECO's route). Each stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
 
