@@ -264,3 +264,6 @@ The margins follow run route-ndr, which lost 35 ps of setup on the intake's ty p
 macro write data between global route and the extracted layout. The ECO stage (flow/eco.tcl) then runs
 twice on the routed database, first for hold in shift mode, whose paths the func-mode repairs never see
 (the reset synchronizers' first stages, -45 ps at SS at global route), and then for setup and hold in func.
+Both rounds repair hold to 20 ps. The func round routes the whole block again, and with the 12 ps margin of
+the earlier stages that left 1.3 ps of hold at FF (run route-ports); with 20 ps it left 14.0 ps (run
+route-margin).

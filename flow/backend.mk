@@ -133,8 +133,12 @@ droute: $(RESULT_DIR)/route.odb
 # block again. ECO=0 finishes the routed database as it is.
 ECO ?= 1
 
+# Hold margin of both rounds, in ps. Rerouting the whole block took the 12 ps
+# of the earlier stages down to 1.3 ps at FF (run route-ports).
+export ECO_HOLD_MARGIN := 20
+
 eco_SETTINGS       = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) \
-                     $(FILL_CELLS) $(cts_SETTINGS)
+                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN)
 eco_shift_SETTINGS = $(eco_SETTINGS)
 
 $(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(SHIFT_SDC) flow/eco.tcl flow/common_be.tcl

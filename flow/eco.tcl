@@ -29,7 +29,7 @@ if {"setup" in $::env(ECO_CHECKS)} {
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
 }
 if {"hold" in $::env(ECO_CHECKS)} {
-  repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
 }
 
 # Only new and resized cells move in legalization

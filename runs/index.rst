@@ -81,7 +81,7 @@ or macros. A dash marks a figure that the stage does not give.
      - 57,388
      - route-ndr.rst
    * - route-ports
-     - this record's commit
+     - 3b72ced
      - GDS, ECO and full sign-off (SIGNOFF PASS)
      - +4.0
      - 0
@@ -90,3 +90,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 0
      - 59,188
      - route-ports.rst
+   * - route-margin
+     - this record's commit
+     - ECO again with a 20 ps hold margin, GDS and full sign-off (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +14.0 (FF)
+     - none
+     - 0
+     - 61,520
+     - route-margin.rst

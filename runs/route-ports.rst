@@ -82,13 +82,15 @@ All five own checks passed on this layout: the four-state reset simulation of th
 netlists (no control output unknown, scan_out reads 11111111), the scan shift simulation of all eight
 chains, the Vt count (SLVT 0%, LVT 5.97%), the clock tree at the clock-tree stage (core_clk skew 57.0 ps at
 the registers, own limit 89.1 ps) and the bit-slice report on the final database (1,842 scripted
-registers, none moved). ``make own-checks-bad`` showed each of them failing on a spoiled input.
+registers, none moved). ``make own-checks-bad`` showed each of them, and the floorplan check, failing on a spoiled input
+(runs/route-ports/own_checks_bad.txt, on the clock-tree and placed databases of this run).
 
 5. Weaknesses
 =============
 
 - The hold margin at FF is 1.3 ps in both modes and the setup margin at SS 4.0 ps. Timing of this block
-  inside a larger design can be a few ps worse at hold, which this margin does not cover.
+  inside a larger design can be a few ps worse at hold, which this margin does not cover. Run route-margin
+  repeats the ECO with a 20 ps hold margin.
 - The clock-tree stage sets dont_touch on the APB delay buffers after its own global_connect. The finish
   stage now connects them, and the clock-tree stage itself is unchanged.
 - The macros have typical timing views only, so their paths and their share of power and IR drop are

@@ -7,36 +7,37 @@ x-u-v-x combination with a three-parameter line in two fit lanes and emits the t
 chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz (891.26 ps) at SS, 0.63 V,
 100 C, built by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout, run route-ports](runs/route-ports.png)
+![Routed layout, run route-margin](runs/route-margin.png)
 
-The figures below come from commit 19dd412 (RTL and bench, frozen at 3f24024) and from run route-ports
-(layout and sign-off), whose flow is that of the commit that adds runs/route-ports.rst. The full sign-off
+The figures below come from commit 19dd412 (RTL and bench, frozen at 3f24024) and from run route-margin
+(layout and sign-off), whose flow is that of the commit that adds runs/route-margin.rst. It reuses the
+routed database of run route-ports (commit 3b72ced) and repeats the ECO rounds with a 20 ps hold margin. The full sign-off
 run on that layout, `signoff run signoff/ut_track_finder.toml` in both modes (`func`, `shift`) at SS, TT
 and FF, ended SIGNOFF PASS, and every own script passed on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-ports sign-off |
-| setup, `func`, routed | no negative slack | SS +4.0 ps, TT +95.2 ps, FF +139.3 ps | route-ports sign-off |
-| hold, `func`, routed | no negative slack | FF +1.3 ps, TT +20.0 ps, SS +39.9 ps | route-ports sign-off |
-| hold, `shift`, routed | no negative slack | FF +1.3 ps, TT +16.7 ps, SS +34.9 ps | route-ports sign-off |
-| port skew | 44.6 ps (`func`), 200 ps (`shift`) | 28.2 ps, 46.3 ps at SS | route-ports sign-off |
+| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-margin sign-off |
+| setup, `func`, routed | no negative slack | SS +6.9 ps, TT +95.4 ps, FF +140.8 ps | route-margin sign-off |
+| hold, `func`, routed | no negative slack | FF +14.0 ps, TT +32.0 ps, SS +51.3 ps | route-margin sign-off |
+| hold, `shift`, routed | no negative slack | FF +14.0 ps, TT +27.4 ps, SS +51.3 ps | route-margin sign-off |
+| port skew | 44.6 ps (`func`), 200 ps (`shift`) | 27.8 ps, 47.3 ps at SS | route-margin sign-off |
 | global route overflow | none | none | route-ports |
 | detailed route | no marker | 0 violations (7 passes, 39 min on 12 threads) | route-ports |
-| DRC, LVS | clean | pass (0 judged markers) | route-ports sign-off |
-| static IR drop | 2.5% per rail | 1.94% on VDD (13.6 mV), 1.66% on VSS | route-ports sign-off |
-| power, sustained workload | reported | 54.1 mW at TT (35.4 mW macros) | route-ports sign-off |
+| DRC, LVS | clean | pass (0 judged markers) | route-margin sign-off |
+| static IR drop | 2.5% per rail | 1.94% on VDD (13.6 mV), 1.67% on VSS | route-margin sign-off |
+| power, sustained workload | reported | 54.2 mW at TT (35.4 mW macros) | route-margin sign-off |
 | core_clk skew at registers | own limit 89.1 ps (10% of the period) | 57.0 ps | route-ports, `make report-clock-tree` |
-| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-ports |
-| reset, four-state | no control output unknown | none unknown, synthesized and final netlists | route-ports |
-| bit-slice registers | unmoved after routing | 1,842 registers, none moved | route-ports |
-| placed cells | about 50,000 | 59,188 after routing and ECO | route-ports |
-| synthesized cells | at most 150,000 | 54,925 | route-ports sign-off |
+| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-margin |
+| reset, four-state | no control output unknown | none unknown, synthesized and final netlists | route-margin |
+| bit-slice registers | unmoved after routing | 1,842 registers, none moved | route-margin |
+| placed cells | about 50,000 | 61,520 after routing and ECO | route-margin |
+| synthesized cells | at most 150,000 | 54,925 | route-margin sign-off |
 | starting utilization | 54% | 53.84% | place-lpe1 |
-| routed utilization | reported | 61.2% of the core | route-ports sign-off |
+| routed utilization | reported | 62.1% of the core | route-margin sign-off |
 | outline | 2:1 | 198.72 x 99.36 um die | place-lpe1 |
-| SLVT share | at most 32% of cells | 0% (LVT 5.97%) | route-ports |
-| testbench | every run passes | 11 of 11 runs | route-ports sign-off |
+| SLVT share | at most 32% of cells | 0% (LVT 5.74%) | route-margin |
+| testbench | every run passes | 11 of 11 runs | route-margin sign-off |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | `make test` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed below) | `make test` |
 
@@ -48,14 +49,13 @@ Closed: the specification (doc/specification.rst), the interface (doc/interface.
 (doc/design_review.rst), the floorplan and clock-tree derivation (doc/floorplan.rst), the reference model
 and its cases, the RTL of every unit at full size, the testbench with eleven runs, the constraints of both
 modes, and the whole flow from synthesis to GDS with scan stitching, clock trees, routing, a scripted ECO
-stage in two rounds (shift-mode hold, then func setup and hold) and the hand-off views. Run route-ports
-(runs/route-ports.rst) passed the full sign-off, and the own scripts (scan shift, four-state reset, Vt
+stage in two rounds (shift-mode hold, then func setup and hold) and the hand-off views. Runs route-ports
+(runs/route-ports.rst) and route-margin (runs/route-margin.rst) passed the full sign-off, and the own scripts (scan shift, four-state reset, Vt
 count, clock tree, bit-slice report) passed on it; `make own-checks-bad` shows each of them failing on a
 spoiled input. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis
 (runs/sizing.rst).
 
-Open: the timing margins are thin (hold +1.3 ps at FF, setup +4.0 ps at SS), which leaves nothing for the
-few ps that timing inside a larger design can add. The ECO's func round routes the whole block again,
+Open: the setup margin at SS is thin (+6.9 ps on the intake's ty path of engine 1). The ECO's func round routes the whole block again,
 because detailed route in a new session does not keep the routed wires. The hand-off views are written
 but not read back by any tool. Flat timing across a hierarchy does not apply, because the block is flat.
 The stereo windows pair at most three hits each, a stated limit of the design (specification section 9),
