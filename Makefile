@@ -64,9 +64,21 @@ report-clock-tree: $(RESULT_DIR)/cts.odb
 check-bitslice: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_bitslice.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_bitslice.log
 
-own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice
+# Each corner's flat side runs in a session of its own before its model side
+$(foreach corner,$(VIEW_CORNERS),check-views-$(corner)): check-views-%: views
+	@mkdir -p $(BACKEND_LOG_DIR)
+	VIEW_CORNER=$* VIEW_LIBS='$($*_VIEW_LIBS)' CHECK_VIEW_SIDE=flat \
+	  $(OPENROAD) scripts/check_views.tcl > $(BACKEND_LOG_DIR)/check_views_$*_flat.log 2>&1 \
+	  || { tail -3 $(BACKEND_LOG_DIR)/check_views_$*_flat.log; exit 1; }
+	VIEW_CORNER=$* CHECK_VIEW_SIDE=model $(OPENROAD) scripts/check_views.tcl 2>&1 \
+	  | tee $(BACKEND_LOG_DIR)/check_views_$*.log | grep -v '^\[INFO'
 
-.PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice own-checks
+check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
+
+own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views
+
+.PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views own-checks \
+        $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
 
 # ============================================================================
 # Own checks on spoiled inputs
@@ -77,7 +89,7 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
 # prerequisites, so these targets rebuild no stage.
 BAD_DIR      := $(BUILD_DIR)/own-checks-bad
 BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
-BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views
 
 BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
 BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
@@ -88,6 +100,7 @@ scan_shift_VERDICT := --verdict SCAN_SHIFT
 vt_mix_VERDICT     := --verdict VT_MIX
 clock_tree_VERDICT := --verdict CLOCK_TREE
 bitslice_VERDICT   := --verdict BITSLICE
+views_VERDICT      := --verdict VIEWS
 floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
 
 # $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
@@ -165,6 +178,30 @@ bad-floorplan:
 	$(call expect,floorplan,good,verdict) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	PLACED_ODB=$(BAD_DIR)/floorplan/turned.odb \
 	  $(call expect,floorplan,turned,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The FF views against the flat table of make check-views: the SS views in
+# their place, the longest-path view read for min analysis, and a LEF that
+# lacks one pin
+BAD_VIEW_FLAT := $(RESULT_DIR)/reports/views/views_ff_flat.txt
+view_check     = VIEW_CORNER=ff CHECK_VIEW_SIDE=model CHECK_FLAT_TABLE=$(BAD_VIEW_FLAT) \
+                   CHECK_REPORT_DIR=$(BAD_DIR)/views/$(1)
+
+bad-views:
+	@python3 scripts/make_bad_inputs.py lef-pin --lef $(VIEW_DIR)/$(DESIGN).lef --pin 'track_data[7]' \
+	  --out $(BAD_DIR)/views/no_pin.lef
+	@sed 's/^library ($(DESIGN)_ff)/library ($(DESIGN)_ff_min)/' $(VIEW_DIR)/$(DESIGN)_ff.lib \
+	  > $(BAD_DIR)/views/longest_for_min.lib
+	@status=0; \
+	$(call view_check,good) \
+	  $(call expect,views,good,verdict) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call view_check,slow_view) CHECK_VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_ss.lib \
+	  CHECK_VIEW_MIN_LIB=$(VIEW_DIR)/$(DESIGN)_ss_min.lib \
+	  $(call expect,views,slow_view,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call view_check,longest_for_min) CHECK_VIEW_MIN_LIB=$(BAD_DIR)/views/longest_for_min.lib \
+	  $(call expect,views,longest_for_min,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call view_check,no_pin) CHECK_VIEW_LEF=$(BAD_DIR)/views/no_pin.lef \
+	  $(call expect,views,no_pin,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
 	exit $$status
 
 # Every case runs, and the verdicts of all of them are listed at the end

@@ -239,7 +239,10 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views_%.stamp
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_LIBS='$($*_VIEW_LIBS)' $(OPENROAD) flow/views.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/views_$*.log
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+$(VIEW_DIR)/$(DESIGN)_%_min.lib: $(VIEW_DIR)/$(DESIGN)_%.lib
+	@test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
 
 .PHONY: views
 

@@ -81,3 +81,125 @@ if {$corner eq $::env(ABSTRACT_CORNER)} {
 
 report_worst_slack -max
 report_worst_slack -min
+
+# ============================================================================
+# Shortest clock-to-output paths
+# ============================================================================
+# The model gives each output one arc per clock, from its longest path, and
+# a Liberty cell keeps one arc per pin pair. A second view for min analysis
+# (read_liberty -min) takes the arcs of the outputs whose shortest path is
+# faster, shifted by the difference. The model carries no derate, so neither
+# does the shift.
+unset_timing_derate
+
+proc port_arrival {clock port edge delay} {
+  set arrival ""
+  foreach path_end [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $delay] {
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+  }
+  return $arrival
+}
+
+set shifts {}
+set shifted 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach clock [all_clocks] {
+    set shift {}
+    foreach edge {rise fall} {
+      set longest  [port_arrival $clock $port $edge max]
+      set shortest [port_arrival $clock $port $edge min]
+      if {$longest eq "" || $shortest eq ""} {
+        break
+      }
+      lappend shift [expr {$shortest - $longest}]
+    }
+    if {[llength $shift] == 2 && min([lindex $shift 0], [lindex $shift 1]) < -0.01} {
+      dict set shifts $name [get_name $clock] $shift
+      incr shifted
+    }
+  }
+}
+
+# ============================================================================
+# Supply pins
+# ============================================================================
+# The model writes the supply ports as plain inputs. They become pg_pins on
+# the library's nominal voltage, as in the cell libraries.
+set max_view $views/${design}_$corner.lib
+set source [open $max_view]
+set text [read $source]
+close $source
+
+if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+  error "views: $max_view has no nominal voltage"
+}
+set voltage_maps {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set supply [$bterm getName]
+  set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  set replacement "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $pg_type;\n    \}"
+  if {[regsub $pattern $text $replacement text] != 1} {
+    error "views: $max_view has no plain pin $supply to turn into a pg_pin"
+  }
+  lappend voltage_maps "  voltage_map ($supply, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
+}
+if {[llength $voltage_maps] == 0} {
+  error "views: the block has no supply port"
+}
+regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n[join $voltage_maps \n]" text
+
+set target [open $max_view w]
+puts -nonewline $target $text
+close $target
+set max_lines [split $text \n]
+
+set lines {}
+set pin ""
+set table ""
+set clock ""
+set added 0
+foreach line $max_lines {
+  if {[regexp {^library \(} $line]} {
+    set line "library (${design}_${corner}_min) \{"
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set clock ""
+  }
+  if {[regexp {^\s*timing\(\) \{} $line]} {
+    set clock ""
+  }
+  if {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    set clock $related
+  }
+  if {[regexp {timing_type : (rising|falling)_edge} $line] && [dict exists $shifts $pin $clock]} {
+    lassign [dict get $shifts $pin $clock] rise_shift fall_shift
+    incr added
+  } elseif {[regexp {timing_type : } $line]} {
+    set rise_shift 0.0
+    set fall_shift 0.0
+  }
+  if {[regexp {^\s*(\w+)\(\w*\) \{$} $line -> table]} {
+    lappend lines $line
+    continue
+  }
+  if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+    set shift [expr {$table eq "cell_rise" ? $rise_shift : $fall_shift}]
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]
+    set line "$head$numbers$tail"
+  }
+  lappend lines $line
+}
+if {$added != $shifted} {
+  error "views: $added arcs shifted in ${design}_${corner}_min.lib for $shifted shortest paths"
+}
+
+set target [open $views/${design}_${corner}_min.lib w]
+puts -nonewline $target [join $lines \n]
+close $target
+puts "views: $added clock-to-output arcs of ${design}_${corner}_min.lib take the shortest path"

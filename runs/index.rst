@@ -100,3 +100,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 0
      - 61,520
      - route-margin.rst
+   * - views-readback
+     - this record's commit
+     - hand-off views of route-margin written again and read back (VIEWS PASS at SS and FF)
+     - +6.9
+     - 0
+     - +14.0 (FF)
+     - \-
+     - \-
+     - 61,520
+     - views-readback.rst

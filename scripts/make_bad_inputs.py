@@ -32,6 +32,10 @@ def parse_arguments():
     cut.add_argument("--chain", type=int, required=True)
     cut.add_argument("--position", type=int, required=True)
     cut.add_argument("--out", required=True)
+    lef_pin = cases.add_parser("lef-pin", help="one pin taken out of an abstract LEF")
+    lef_pin.add_argument("--lef", required=True)
+    lef_pin.add_argument("--pin", required=True)
+    lef_pin.add_argument("--out", required=True)
     return parser.parse_args()
 
 
@@ -144,9 +148,21 @@ def spoil_cut(arguments):
           f"cut from {net}")
 
 
+def spoil_lef_pin(arguments):
+    text = read_text(arguments.lef)
+    name = re.escape(arguments.pin)
+    block = re.compile(r"^\s*PIN " + name + r"\n.*?^\s*END " + name + r"\n", re.M | re.S)
+    text, count = block.subn("", text)
+    if count != 1:
+        sys.exit(f"make_bad_inputs: {count} pins {arguments.pin} in {arguments.lef}, expected one")
+    write_text(arguments.out, text)
+    print(f"make_bad_inputs: pin {arguments.pin} taken out of {relative(arguments.lef)}")
+
+
 def main():
     arguments = parse_arguments()
-    {"reset": spoil_reset, "swap": spoil_swap, "cut": spoil_cut}[arguments.case](arguments)
+    cases = {"reset": spoil_reset, "swap": spoil_swap, "cut": spoil_cut, "lef-pin": spoil_lef_pin}
+    cases[arguments.case](arguments)
 
 
 if __name__ == "__main__":

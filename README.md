@@ -31,6 +31,7 @@ and FF, ended SIGNOFF PASS, and every own script passed on it.
 | scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-margin |
 | reset, four-state | no control output unknown | none unknown, synthesized and final netlists | route-margin |
 | bit-slice registers | unmoved after routing | 1,842 registers, none moved | route-margin |
+| hand-off views read back | port slacks as the block's | 598 slacks a corner within 0.71 ps at SS and FF | views-readback |
 | placed cells | about 50,000 | 61,520 after routing and ECO | route-margin |
 | synthesized cells | at most 150,000 | 54,925 | route-margin sign-off |
 | starting utilization | 54% | 53.84% | place-lpe1 |
@@ -52,12 +53,13 @@ modes, and the whole flow from synthesis to GDS with scan stitching, clock trees
 stage in two rounds (shift-mode hold, then func setup and hold) and the hand-off views. Runs route-ports
 (runs/route-ports.rst) and route-margin (runs/route-margin.rst) passed the full sign-off, and the own scripts (scan shift, four-state reset, Vt
 count, clock tree, bit-slice report) passed on it; `make own-checks-bad` shows each of them failing on a
-spoiled input. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis
+spoiled input. The hand-off views of route-margin are read back by `make check-views` (run views-readback):
+each corner has a Liberty pair for max and min analysis, and the models carry no derate, which the
+integration notes (doc/integration.rst section 5) quantify. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis
 (runs/sizing.rst).
 
 Open: the setup margin at SS is thin (+6.9 ps on the intake's ty path of engine 1). The ECO's func round routes the whole block again,
-because detailed route in a new session does not keep the routed wires. The hand-off views are written
-but not read back by any tool. Flat timing across a hierarchy does not apply, because the block is flat.
+because detailed route in a new session does not keep the routed wires. Flat timing across a hierarchy does not apply, because the block is flat.
 The stereo windows pair at most three hits each, a stated limit of the design (specification section 9),
 so a window with four or more hits loses pairings. The macro timing views are typical only, so their paths,
 power and IR drop are estimates.
@@ -87,8 +89,9 @@ scripts/check_floorplan.tcl.
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | all of the above |
 | `make gds` | the back end: scan stitching, clock trees, global and detailed route, the ECO rounds, fill and GDS |
-| `make views` | hand-off views: abstract LEF, Liberty at SS and FF (one session a corner, from the SDC without its driving cell), netlist, SPEF, SDC |
-| `make own-checks` | scan shift, four-state reset, Vt count, clock tree and bit-slice report on the built layout |
+| `make views` | hand-off views: abstract LEF, Liberty at SS and FF with a min-analysis file each (one session a corner, from the SDC without its driving cell), netlist, SPEF, SDC |
+| `make check-views` | reads the views back and compares every port's slack with the routed block's at SS and FF |
+| `make own-checks` | scan shift, four-state reset, Vt count, clock tree, bit-slice report and views read-back on the built layout |
 | `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks (about 3 hours) |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
