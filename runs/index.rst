@@ -110,3 +110,13 @@ or macros. A dash marks a figure that the stage does not give.
      - \-
      - 61,520
      - views-readback.rst
+   * - eco-incremental
+     - this record's commit
+     - ECO func round with incremental global route, stopped in the first pass of detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 673,836 at 30%
+     - \-
+     - eco-incremental.rst

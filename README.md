@@ -59,7 +59,8 @@ integration notes (doc/integration.rst section 5) quantify. signoff/pending is e
 (runs/sizing.rst).
 
 Open: the setup margin at SS is thin (+6.9 ps on the intake's ty path of engine 1). The ECO's func round routes the whole block again,
-because detailed route in a new session does not keep the routed wires. Flat timing across a hierarchy does not apply, because the block is flat.
+because detailed route in a new session does not keep the routed wires; an incremental round (run
+eco-incremental) reached 673,836 markers at 30% of its first pass and was stopped. Flat timing across a hierarchy does not apply, because the block is flat.
 The stereo windows pair at most three hits each, a stated limit of the design (specification section 9),
 so a window with four or more hits loses pairings. The macro timing views are typical only, so their paths,
 power and IR drop are estimates.
