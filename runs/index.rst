@@ -120,3 +120,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 673,836 at 30%
      - \-
      - eco-incremental.rst
+   * - clean-build
+     - 3fb57e7, 5d45bf4
+     - make signoff from a clean checkout, synthesis to GDS and full sign-off (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +14.0 (FF)
+     - none
+     - 0
+     - 61,520
+     - clean-build.rst

@@ -9,36 +9,37 @@ chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz 
 
 ![Routed layout, run route-margin](runs/route-margin.png)
 
-The figures below come from commit 19dd412 (RTL and bench, frozen at 3f24024) and from run route-margin
-(layout and sign-off), whose flow is that of the commit that adds runs/route-margin.rst. It reuses the
-routed database of run route-ports (commit 3b72ced) and repeats the ECO rounds with a 20 ps hold margin. The full sign-off
-run on that layout, `signoff run signoff/ut_track_finder.toml` in both modes (`func`, `shift`) at SS, TT
-and FF, ended SIGNOFF PASS, and every own script passed on it.
+The figures below come from run clean-build: `make signoff` on a clean checkout of commit 3fb57e7 (RTL and
+bench frozen at 3f24024) rebuilt the block from synthesis to GDS, both ECO rounds included, and ran the full
+sign-off, `signoff run signoff/ut_track_finder.toml` in both modes (`func`, `shift`) at SS, TT and FF, and
+every own script. It ended SIGNOFF PASS in 136 minutes. Run again at commit 5d45bf4, which changed only the
+views and their check, it rebuilt the views, passed the views check and gave SIGNOFF PASS again. Its
+layout and every sign-off figure equal those of run route-margin, whose picture is shown.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | route-margin sign-off |
-| setup, `func`, routed | no negative slack | SS +6.9 ps, TT +95.4 ps, FF +140.8 ps | route-margin sign-off |
-| hold, `func`, routed | no negative slack | FF +14.0 ps, TT +32.0 ps, SS +51.3 ps | route-margin sign-off |
-| hold, `shift`, routed | no negative slack | FF +14.0 ps, TT +27.4 ps, SS +51.3 ps | route-margin sign-off |
-| port skew | 44.6 ps (`func`), 200 ps (`shift`) | 27.8 ps, 47.3 ps at SS | route-margin sign-off |
-| global route overflow | none | none | route-ports |
-| detailed route | no marker | 0 violations (7 passes, 39 min on 12 threads) | route-ports |
-| DRC, LVS | clean | pass (0 judged markers) | route-margin sign-off |
-| static IR drop | 2.5% per rail | 1.94% on VDD (13.6 mV), 1.67% on VSS | route-margin sign-off |
-| power, sustained workload | reported | 54.2 mW at TT (35.4 mW macros) | route-margin sign-off |
-| core_clk skew at registers | own limit 89.1 ps (10% of the period) | 57.0 ps | route-ports, `make report-clock-tree` |
-| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | route-margin |
-| reset, four-state | no control output unknown | none unknown, synthesized and final netlists | route-margin |
-| bit-slice registers | unmoved after routing | 1,842 registers, none moved | route-margin |
-| hand-off views read back | port slacks as the block's | 598 slacks a corner within 0.71 ps at SS and FF | views-readback |
-| placed cells | about 50,000 | 61,520 after routing and ECO | route-margin |
-| synthesized cells | at most 150,000 | 54,925 | route-margin sign-off |
+| region budget | at most 1,536 cycles | 1,408 cycles (`FIGURE region_cycles`) | clean-build sign-off |
+| setup, `func`, routed | no negative slack | SS +6.9 ps, TT +95.4 ps, FF +140.8 ps | clean-build sign-off |
+| hold, `func`, routed | no negative slack | FF +14.0 ps, TT +32.0 ps, SS +51.3 ps | clean-build sign-off |
+| hold, `shift`, routed | no negative slack | FF +14.0 ps, TT +27.4 ps, SS +51.3 ps | clean-build sign-off |
+| port skew | 44.6 ps (`func`), 200 ps (`shift`) | 27.8 ps, 47.3 ps at SS | clean-build sign-off |
+| global route overflow | none | none | clean-build |
+| detailed route | no marker | 0 violations (8 passes, 40 min on 12 threads) | clean-build |
+| DRC, LVS | clean | pass (0 judged markers) | clean-build sign-off |
+| static IR drop | 2.5% per rail | 1.94% on VDD (13.6 mV), 1.67% on VSS | clean-build sign-off |
+| power, sustained workload | reported | 54.2 mW at TT (35.4 mW macros) | clean-build sign-off |
+| core_clk skew at registers | own limit 89.1 ps (10% of the period) | 57.0 ps | clean-build, `make report-clock-tree` |
+| scan chains | 8, balanced | 8 chains of 1,211 or 1,212 flops; the shift simulation passes all eight | clean-build |
+| reset, four-state | no control output unknown | none unknown, synthesized and final netlists | clean-build |
+| bit-slice registers | unmoved after routing | 1,842 registers, none moved | clean-build |
+| hand-off views read back | port slacks as the block's | 598 slacks a corner within 0.71 ps at SS and FF | clean-build, views-readback |
+| placed cells | about 50,000 | 61,520 after routing and ECO | clean-build |
+| synthesized cells | at most 150,000 | 54,925 | clean-build sign-off |
 | starting utilization | 54% | 53.84% | place-lpe1 |
-| routed utilization | reported | 62.1% of the core | route-margin sign-off |
+| routed utilization | reported | 62.1% of the core | clean-build sign-off |
 | outline | 2:1 | 198.72 x 99.36 um die | place-lpe1 |
-| SLVT share | at most 32% of cells | 0% (LVT 5.74%) | route-margin |
-| testbench | every run passes | 11 of 11 runs | route-margin sign-off |
+| SLVT share | at most 32% of cells | 0% (LVT 5.74%) | clean-build |
+| testbench | every run passes | 11 of 11 runs | clean-build sign-off |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | `make test` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed below) | `make test` |
 
@@ -51,8 +52,9 @@ Closed: the specification (doc/specification.rst), the interface (doc/interface.
 and its cases, the RTL of every unit at full size, the testbench with eleven runs, the constraints of both
 modes, and the whole flow from synthesis to GDS with scan stitching, clock trees, routing, a scripted ECO
 stage in two rounds (shift-mode hold, then func setup and hold) and the hand-off views. Runs route-ports
-(runs/route-ports.rst) and route-margin (runs/route-margin.rst) passed the full sign-off, and the own scripts (scan shift, four-state reset, Vt
-count, clock tree, bit-slice report) passed on it; `make own-checks-bad` shows each of them failing on a
+(runs/route-ports.rst) and route-margin (runs/route-margin.rst) passed the full sign-off, and `make signoff`
+from a clean checkout rebuilt the same layout and passed it again (runs/clean-build.rst). The own scripts (scan shift, four-state reset, Vt
+count, clock tree, bit-slice report, views read-back) passed on it; `make own-checks-bad` shows each of them failing on a
 spoiled input. The hand-off views of route-margin are read back by `make check-views` (run views-readback):
 each corner has a Liberty pair for max and min analysis, and the models carry no derate, which the
 integration notes (doc/integration.rst section 5) quantify. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis
@@ -93,7 +95,7 @@ scripts/check_floorplan.tcl.
 | `make views` | hand-off views: abstract LEF, Liberty at SS and FF with a min-analysis file each (one session a corner, from the SDC without its driving cell), netlist, SPEF, SDC |
 | `make check-views` | reads the views back and compares every port's slack with the routed block's at SS and FF |
 | `make own-checks` | scan shift, four-state reset, Vt count, clock tree, bit-slice report and views read-back on the built layout |
-| `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks (about 3 hours) |
+| `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks (136 minutes in run clean-build) |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
 
