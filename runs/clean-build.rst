@@ -46,5 +46,3 @@ the first run beside it. The first run's summary listed the same items and notes
 ========
 
 - The sign-off ran with ``-j 4``, the default ``THREADS``, and took about 18 minutes of the first run.
-- The clone's ../shared held the specification's locked limits, which the ``lock`` check reads. Nothing else
-  outside the checkout was read but the installed tools and the kit.
