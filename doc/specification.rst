@@ -25,7 +25,7 @@ hits per layer and region      256 stored, further hits dropped
 held first-x hits              16
 doublet queue                  128 x 64 bits (``fakeregfile_128x64``)
 stereo banks                   8 x 256 x 32 bits (``fakeram7_256x32``)
-hits read per stereo window    3
+hits read per stereo window    every window hit, in blocks of 4
 region budget                  1,536 core cycles at the worst-case load
 =============================  ==========================================
 
@@ -45,7 +45,7 @@ bank writer            writes the u and v lists into both bank copies of one buf
 doublet former         pairs last-x hits with held first-x hits (section 3.2)
 predictor              slope bin, kick-table read, u and v window centers (section 3.3)
 doublet queue          128-entry macro queue, region counts, dealing to the engines
-gather engine (x2)     binary search and window reads on its own bank copy (section 3.4)
+gather engine (x2)     binary search and block reads on its own bank copy (section 3.4)
 fit lane (x2)          linear fit, chi-square cut, 16-entry output queue (section 3.5)
 configuration          APB3 slave, request/acknowledge crossing, registers, kick table
 =====================  ==================================================================
@@ -97,9 +97,20 @@ bits      field    meaning
 [3:0]     tag      region tag
 ========  =======  ==============================================
 
+The end-of-region word (``track_eor`` = 1) is laid out as follows. A lane can emit at most
+2,048 x 65,536 = 2^27 tracks in a region, so the count never wraps.
+
+========  =======  ==============================================
+bits      field    meaning
+========  =======  ==============================================
+[63:48]   zero     0
+[47:16]   count    tracks that the lane emitted in the region
+[15:4]    zero     0
+[3:0]     tag      region tag
+========  =======  ==============================================
+
 ``track_data`` and ``track_eor`` are undefined while ``track_valid`` is 0. ``apb_prdata`` and ``apb_pslverr``
-read 0 outside the cycle that completes an access. The end-of-region word (``track_eor`` = 1) carries the lane's track count for the region in bits [31:16]
-and the region tag in bits [3:0]. All its other bits are 0.
+read 0 outside the cycle that completes an access.
 
 3. Function
 ===========
@@ -182,17 +193,44 @@ finds r in 0 to 255 with eight probes:
        probe = r + 2^b - 1
        if not greater_or_equal(probe): r = r + 2^b
 
-Window reads. Slots r, r+1 and r+2 are then read. A slot is a window hit when it is below n and at most
-255 and its position lies inside the window, both edges tested. Window hits are taken in slot order, so at
-most three hits of a window are paired. A window that holds more hits pairs only the first three. This cap
-is a stated limit of the slice (section 9).
+Window reads. The window of each list is read in blocks of four slots. Block i covers slots r + 4i to
+r + 4i + 3. A slot is a window hit when it is below n and its position lies inside the window, both edges
+tested. A block is full when all four of its slots are window hits. Slot numbers are not reduced modulo 256,
+so a slot at 256 or above is never a hit.
 
-Pairing. Every u window hit is paired with every v window hit, u-major (u0v0, u0v1, ..., u1v0, ...). The
-quadruplet carries x0, x3, the u and v hit positions, ty of the doublet's slope bin and the region tag.
-The quadruplets of an engine in a region are numbered q = 0, 1, ..., strictly in doublet order, and
-quadruplet q goes to the engine's lane q mod ``LANES_PER_ENGINE`` (lanes e x ``LANES_PER_ENGINE`` + j of
-engine e). After the region's last quadruplet the engine sends one end-of-region token to each of its
-lanes.
+Pairing. The engine pairs one u block with one v block at a time, starting with block pair (0, 0). Within a
+block pair every u hit is paired with every v hit, u-major and in slot order. After block pair (i, j), of
+u block i and v block j, the engine goes on as follows.
+
+1. If j = 0 and either block has no window hit, the doublet is finished.
+2. Otherwise, if v block j is full, the next block pair is (i, j + 1).
+3. Otherwise, if u block i is full, the next block pair is (i + 1, 0).
+4. Otherwise the doublet is finished.
+
+A sorted list has its window hits in consecutive slots from r on, so every u-v pairing of the window is
+issued exactly once, and a doublet with Nu u hits and Nv v hits gives Nu x Nv quadruplets. For example,
+with Nu = 5 and Nv = 6 the block pairs are (0, 0), (0, 1), (1, 0) and (1, 1), with 16, 8, 4 and 2 pairings.
+With Nu and Nv both above 0, the number of block pairs is
+
+::
+
+   P = ceil(Nu / 4) x (floor(Nv / 4) + 1) + (1 if Nu is a multiple of 4, else 0)
+
+since a full last block is followed by the read of an empty one. P is 1 when either window is empty. A
+window of up to 256 hits is paired in full, so the block index reaches 64 and a slot number reaches 259.
+Unsorted input is paired by the same rule and can lose pairings: a block that is not full ends its list,
+and a hit below slot r is never read.
+
+Issue. The quadruplet carries x0, x3, the u and v hit positions, ty of the doublet's slope bin and the
+region tag. The quadruplets of an engine in a region are numbered q = 0, 1, ..., strictly in doublet order
+and within a doublet in the order above, and quadruplet q goes to the engine's lane q mod
+``LANES_PER_ENGINE`` (lanes e x ``LANES_PER_ENGINE`` + j of engine e). After the region's last quadruplet
+the engine sends one end-of-region token to each of its lanes.
+
+Counts. No count of the engine grows with the size of a window. The hits of a block are counted 0 to 4,
+slot numbers are 9 bits wide and reach at most 259, quadruplets go to lanes by a pointer that wraps at
+``LANES_PER_ENGINE``, and a lane's credits stay within 16. The lane's track count of the end-of-region word
+is the one count that grows with dense windows, and its 32-bit field holds the largest region (section 2.3).
 
 3.5 Fit lane
 ------------
@@ -232,11 +270,11 @@ region without tracks.
 4.1 Credits
 -----------
 
-An engine issues to a lane only against a credit. Each lane has 16 credits, one for each entry of its output
-queue. A credit returns when a word leaves the queue on the track port, or when a quadruplet fails the cut.
-The round trip R, from an issue to the credit's return with the track port ready, is stated for the built
-pipeline in section 10. A lane sustains 16 / R quadruplets per cycle, which must exceed the load of 9
-quadruplets per 11 cycles that one lane per engine can receive.
+An engine issues a quadruplet or an end-of-region token to a lane only against a credit. Each lane has 16
+credits, one for each entry of its output queue. A credit returns when a word leaves the queue on the track
+port, or when a quadruplet fails the cut. The round trip R, from an issue to the credit's return with the
+track port ready, is stated for the built pipeline in section 10. A lane sustains 16 / R quadruplets per
+cycle, which must reach the one quadruplet per cycle that an engine issues in a dense window.
 
 4.2 Independence rules
 ----------------------
@@ -253,15 +291,32 @@ lane once its credits are spent, and every lane resumes without loss when it is 
 
 The stereo banks hold two buffers. Region n uses buffer n mod 2. The bank writer fills the u and v lists of
 a buffer while the engines read the other one. A buffer is released when both engines have finished the
-region, that is when the region's count has arrived and the engine has done the window reads of its share
+region, that is when the region's count has arrived and the engine has done the block reads of its share
 (zero included). A layer-1 or layer-2 stream waits with its ready low while its next buffer is not free.
 
-Each doublet costs 8 search reads and 3 window reads on each bank. A search step compares registered read
-data, so it takes two cycles, and two search contexts alternate on each bank so that the bank is read every
-cycle. A worst-case region (256 hits per layer, 256 doublets, three hits in every window) takes
-128 x 11 = 1,408 cycles per engine, within the budget of 1,536 cycles. The sustained workload of the
-testbench measures the steady-state interval between region acceptances and prints it as
-``FIGURE region_cycles N``.
+A doublet whose first block pair is its last costs 8 search reads and 3 block reads on each bank. The last
+probe that compared greater-or-equal read slot r, so its data is kept and three reads complete block 0. Only
+when no probe compared greater-or-equal (r = 255) is slot 255 read, and slots 256 to 258 of that block are
+past every list. A search step compares registered read data, so it takes two cycles, and two search
+contexts alternate on each bank so that the bank is read every cycle. A worst-case region (256 hits per
+layer, 256 doublets, at most three hits in every window) therefore takes 128 x 11 = 1,408 cycles per engine,
+within the budget of 1,536 cycles. The sustained workload of the testbench measures the steady-state
+interval between region acceptances and prints it as ``FIGURE region_cycles N``.
+
+A doublet with a full block has further block pairs. Its result entry is issued one block pair at a time,
+and the engine reads the next block pair (4 reads on each bank) only after the previous one has been
+issued. Each further block pair then takes 13 cycles plus one cycle for each quadruplet of the block pair
+before it. A doublet with P block pairs and Nu x Nv quadruplets therefore occupies the engine's issue for
+
+::
+
+   T = Nu x Nv + 13 x (P - 1)  cycles
+
+with the track port ready. A doublet whose u and v windows each hold a whole list of 256 hits has P = 4,161
+and takes 65,536 + 54,080 = 119,616 cycles. While a dense doublet is in progress, later doublets are searched
+until the four result entries of the engine are taken, and its region's buffer is released only after its
+last block pair has been read, so a region of dense windows holds the layer-1 and layer-2 readys low for
+longer than the budget.
 
 The doublet queue holds 128 doublets. When it is full the former stops, and the x layers are held by their
 readys.
@@ -382,9 +437,9 @@ than 32% of the cells, which is the chip's leakage allocation.
 9. Stated limits
 ================
 
-A stereo window pairs at most its first three hits. The limit keeps a doublet at 11 bank reads, and so the
-region inside the budget of 1,536 cycles. A window with more hits loses the pairings of its fourth and later
-hits, and the slice gives no flag for it.
+The budget of 1,536 cycles holds for regions with at most three hits in every window. A window with more
+hits is paired in full at the cost given in section 4.3, and the streams are held by their readys
+meanwhile.
 
 10. Built pipeline
 ==================
@@ -407,7 +462,7 @@ queue write to doublet offered to an engine                      3
 u or v hit taken to its bank write                               1
 second list's terminator taken to the buffer's lists ready       2
 doublet taken by an engine to its first quadruplet               28 or 29
-last window read of a region to the engine's done                4
+last block read of a region to the engine's done                 4
 both engines done to buffer release (stream ready again)         2
 quadruplet issued to the lane's output queue                     7
 quadruplet issued to ``track_valid``, queue empty                8
@@ -419,8 +474,8 @@ quadruplet issued to ``track_valid``, queue empty                8
 A credit returns 2 cycles after a word leaves the queue, and 7 cycles after the issue of a quadruplet that
 fails the cut. The engine can issue again 2 cycles after the credit pulse. The round trip R from an issue to
 the next issue on the same credit is therefore 12 cycles with ``track_ready`` high, and a lane sustains
-16 / 12 = 1.33 quadruplets per cycle. That exceeds the one quadruplet per cycle that a lane can take, so the
-credits never limit a lane whose ready is high. The worst-case load is 9 quadruplets per 11 cycles.
+16 / 12 = 1.33 quadruplets per cycle. That exceeds the one quadruplet per cycle that an engine issues in a
+dense window, so the credits never limit a lane whose ready is high.
 
 10.3 Throughput
 ---------------

@@ -85,3 +85,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_region_cycles"
 max = 1536
+
+# Outline: the 2:1 rectangle that the starting utilization of 54% gave at RTL freeze, 198.72 x 99.36 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 19744
+max = 19745
