@@ -55,7 +55,8 @@
       "+test=apb_reset",
       "+test=disable",
       "+test=reconfig",
-      "+test=rate"
+      "+test=rate",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,17 +26,21 @@ NUM_LANES        = NUM_ENGINES * LANES_PER_ENGINE
 
 MAX_HITS      = 256
 HELD_HITS     = 16
-WINDOW_HITS   = 3
 SEARCH_PROBES = 8
 NUM_BINS      = 64
 TAG_MODULO    = 16
 
-FRAC_BITS = 16
-POS_MIN   = -32768
-POS_MAX   = 32767
-CHI2_MAX  = 4095
-CHI2_MUL  = 3
+# At most 64 full blocks in a list, so at most 64 x 65 + 1 block pairs in a doublet
+BLOCK_SLOTS     = 4
+MAX_BLOCK_PAIRS = 64 * 65 + 1
+
+FRAC_BITS  = 16
+POS_MIN    = -32768
+POS_MAX    = 32767
+CHI2_MAX   = 4095
+CHI2_MUL   = 3
 CHI2_SHIFT = 8
+COUNT_BITS = 32
 
 # Window centers: x0, x3, ty
 UC_COEFS = (56863, 8424, 8813)
@@ -175,20 +179,50 @@ def lower_bound(positions, lower):
 
 
 def window_read(positions, center, half_width):
-    """Returns the search result and the slots that are window hits."""
+    """Returns the search result, the window hits from r on and the hits anywhere in the list."""
     lower = center - half_width
     upper = center + half_width
     r = lower_bound(positions, lower)
-    slots = []
-    for slot in range(r, r + WINDOW_HITS):
-        if slot < len(positions) and slot < MAX_HITS and lower <= positions[slot] <= upper:
-            slots.append(slot)
+    slots = [slot for slot in range(r, len(positions)) if lower <= positions[slot] <= upper]
     inside = sum(1 for p in positions if lower <= p <= upper)
     return {"lower": lower, "upper": upper, "r": r, "slots": slots, "inside": inside}
 
 
-def pair(u_hits, v_hits):
-    return [(u, v) for u in u_hits for v in v_hits]
+def block_hits(positions, window, block):
+    """Window hits of one block of four slots; slots are not reduced modulo 256."""
+    first = window["r"] + BLOCK_SLOTS * block
+    return [slot for slot in range(first, first + BLOCK_SLOTS)
+            if slot < len(positions) and window["lower"] <= positions[slot] <= window["upper"]]
+
+
+def pair_blocks(u_positions, u_window, v_positions, v_window):
+    """Block pairs of a doublet and its (u slot, v slot) pairings, u-major within a block pair."""
+    a = b = 0
+    block_pairs = []
+    pairings = []
+    while len(block_pairs) < MAX_BLOCK_PAIRS:
+        u_block = block_hits(u_positions, u_window, a)
+        v_block = block_hits(v_positions, v_window, b)
+        block_pairs.append((a, b, len(u_block) * len(v_block)))
+        pairings += [(u, v) for u in u_block for v in v_block]
+
+        # next block pair
+        if b == 0 and not (u_block and v_block):
+            break
+        if len(v_block) == BLOCK_SLOTS:
+            b += 1
+        elif len(u_block) == BLOCK_SLOTS:
+            a, b = a + 1, 0
+        else:
+            break
+    else:
+        raise AssertionError("doublet not finished after %d block pairs" % MAX_BLOCK_PAIRS)
+    return block_pairs, pairings
+
+
+def block_pair_count(nu, nv):
+    """Block pairs of a sorted doublet with nu and nv window hits, both above 0."""
+    return -(-nu // BLOCK_SLOTS) * (nv // BLOCK_SLOTS + 1) + (1 if nu % BLOCK_SLOTS == 0 else 0)
 
 
 # ============================================================================
@@ -214,7 +248,7 @@ def track_word(params, tag):
 
 
 def eor_word(count, tag):
-    assert 0 <= count <= 0xFFFF
+    assert 0 <= count < 1 << COUNT_BITS
     return count << 16 | tag
 
 
@@ -246,9 +280,10 @@ def run_region(layers, config, tag):
         for doublet in share:
             doublet["u_window"] = window_read(u_list, doublet["uc"], config.stereo_window)
             doublet["v_window"] = window_read(v_list, doublet["vc"], config.stereo_window)
-            u_hits = [u_list[s] for s in doublet["u_window"]["slots"]]
-            v_hits = [v_list[s] for s in doublet["v_window"]["slots"]]
-            for u, v in pair(u_hits, v_hits):
+            block_pairs, pairings = pair_blocks(u_list, doublet["u_window"], v_list, doublet["v_window"])
+            doublet["block_pairs"] = block_pairs
+            doublet["pairings"] = len(pairings)
+            for u, v in ((u_list[a], v_list[b]) for a, b in pairings):
                 lane = engine * LANES_PER_ENGINE + q % LANES_PER_ENGINE
                 quad = fit(doublet["x0"], u, v, doublet["x3"], doublet["ty"])
                 quad.update({"k": doublet["k"], "engine": engine, "q": q, "lane": lane,
@@ -392,6 +427,65 @@ def straight_track(rng):
             return hits, ty, z_origin
 
 
+def window_lists(rng, nu, nv, half_width):
+    """Sorted u and v lists with nu and nv hits inside windows at 0, the rest outside."""
+    lists = []
+    for count in (nu, nv):
+        room = MAX_HITS - count
+        below = rng.randint(0, room)
+        above = rng.randint(0, room - below)
+        positions = sorted(rng.randint(-half_width, half_width) for _ in range(count))
+        positions = ([-half_width - 1 - rng.randrange(1000) for _ in range(below)] + positions
+                     + [half_width + 1 + rng.randrange(1000) for _ in range(above)])
+        lists.append(sorted(positions))
+    return lists
+
+
+def check_blocks(check, rng_seed):
+    """Sorted lists pair every u-v couple once, in P block pairs."""
+    rng = random.Random(rng_seed)
+    half_width = 40
+
+    # example of the specification
+    u_list, v_list = window_lists(rng, 5, 6, half_width)
+    u_window = window_read(u_list, 0, half_width)
+    v_window = window_read(v_list, 0, half_width)
+    block_pairs, _ = pair_blocks(u_list, u_window, v_list, v_window)
+    check(block_pairs == [(0, 0, 16), (0, 1, 8), (1, 0, 4), (1, 1, 2)],
+          "Nu = 5, Nv = 6 gives block pairs %s" % block_pairs)
+
+    # slot 256 and above never wraps to slot 0
+    wrap = [0, 0, 0] + [-100] * 252 + [0]
+    window = window_read(wrap, 0, 4)
+    check(window["r"] == 255 and block_hits(wrap, window, 0) == [255], "slot 255 without a wrap")
+    wrap = [0, 0, 0, 0] + [-100] * 248 + [0, 0, 0, 0]
+    window = window_read(wrap, 0, 4)
+    block_pairs, pairings = pair_blocks(wrap, window, [0], window_read([0], 0, 4))
+    check(window["r"] == 252 and len(pairings) == 4 and len(block_pairs) == 2, "full block at slot 252")
+
+    counts = list(range(0, 21)) + [63, 64, 65, 127, 128, 255, 256]
+    for nu in counts:
+        for nv in counts:
+            u_list, v_list = window_lists(rng, nu, nv, half_width)
+            u_window = window_read(u_list, 0, half_width)
+            v_window = window_read(v_list, 0, half_width)
+            block_pairs, pairings = pair_blocks(u_list, u_window, v_list, v_window)
+            check(len(u_window["slots"]) == nu and len(v_window["slots"]) == nv,
+                  "lists for Nu = %d, Nv = %d" % (nu, nv))
+            couples = [(a, b) for a in u_window["slots"] for b in v_window["slots"]]
+            check(len(pairings) == nu * nv and sorted(pairings) == couples,
+                  "Nu = %d, Nv = %d: pairings not every u-v couple once" % (nu, nv))
+
+            # order: each u block against every v block in turn
+            u_blocks = [u_window["slots"][i:i + BLOCK_SLOTS] for i in range(0, nu, BLOCK_SLOTS)]
+            v_blocks = [v_window["slots"][i:i + BLOCK_SLOTS] for i in range(0, nv, BLOCK_SLOTS)]
+            ordered = [(a, b) for u_block in u_blocks for v_block in v_blocks for a in u_block for b in v_block]
+            check(pairings == ordered, "Nu = %d, Nv = %d: pairings out of block-pair order" % (nu, nv))
+            expected = block_pair_count(nu, nv) if nu and nv else 1
+            check(len(block_pairs) == expected, "Nu = %d, Nv = %d: %d block pairs, P = %d"
+                  % (nu, nv, len(block_pairs), expected))
+
+
 def selftest(seed=1, tracks=2000):
     failures = []
 
@@ -434,7 +528,14 @@ def selftest(seed=1, tracks=2000):
     check(lower_bound(full, 2545) == 255, "search finds the last slot")
     check(lower_bound(full, -5) == 0, "search below the list")
     check(window_read(full, 2555, 5)["slots"] == [255], "window at the top of a full list")
-    check(window_read([0, 1, 2, 3], 2, 2)["slots"] == [0, 1, 2], "window capped at three hits")
+    check(window_read([0, 1, 2, 3], 2, 2)["slots"] == [0, 1, 2, 3], "window of four hits")
+
+    # block pairs and pairings
+    check_blocks(check, rng_seed=seed)
+
+    # end-of-region word
+    check(eor_word(1 << 16, 5) == 0x1_0000_0005, "count 65536 in bits [47:16]")
+    check(eor_word((1 << 27) - 1, 15) >> 16 == (1 << 27) - 1, "largest count of a lane")
 
     # former: oldest dropped at 16
     first = [hit_word(p) for p in range(20)]

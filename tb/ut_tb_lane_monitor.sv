@@ -20,7 +20,7 @@ module ut_tb_lane_monitor #(
   output int          region
 );
 
-  localparam int DEPTH       = 16384;
+  localparam int DEPTH       = 131072;
   localparam int MAX_REGIONS = 256;
 
   // Expected words
@@ -28,6 +28,10 @@ module ut_tb_lane_monitor #(
   int          count;
   int          regions;
   int          region_end [MAX_REGIONS];
+
+  // End-of-region cycles and the largest count taken, for the dense-region figures
+  logic [31:0] eor_cycle [MAX_REGIONS];
+  logic [31:0] max_count;
 
   logic        pending;
   logic        pending_eor;
@@ -56,6 +60,7 @@ module ut_tb_lane_monitor #(
     pending      = 1'b0;
     pending_eor  = 1'b0;
     pending_data = '0;
+    max_count    = '0;
     rng          = 32'h7654_3211 + 32'h0303_0303 * LANE;
   end
 
@@ -69,7 +74,7 @@ module ut_tb_lane_monitor #(
 
   function automatic string describe(input logic word_eor, input logic [63:0] word);
     if (word_eor) begin
-      return $sformatf("eor=1 data=%016h (count %0d, tag %0d)", word, word[31:16], word[3:0]);
+      return $sformatf("eor=1 data=%016h (count %0d, tag %0d)", word, word[47:16], word[3:0]);
     end
     return $sformatf("eor=0 data=%016h (X %0d, TX %0d, Y %0d, chi2 %0d, tag %0d)", word,
                      $signed(word[63:48]), $signed(word[47:32]), $signed(word[31:16]), word[15:4],
@@ -107,10 +112,11 @@ module ut_tb_lane_monitor #(
   endtask
 
   task automatic restart(input logic [31:0] seed);
-    got     = 0;
-    region  = 0;
-    pending = 1'b0;
-    rng     = next_rand(seed ^ (32'h85EB_CA6B * (LANE + 1)) | 32'h1);
+    got       = 0;
+    region    = 0;
+    pending   = 1'b0;
+    max_count = '0;
+    rng       = next_rand(seed ^ (32'h85EB_CA6B * (LANE + 1)) | 32'h1);
   endtask
 
   // Words expected through the end-of-region word of region r
@@ -142,6 +148,12 @@ module ut_tb_lane_monitor #(
                          describe(words[got][64], words[got][63:0]), describe(eor, data)));
         end
         if (eor) begin
+          if (region < MAX_REGIONS) begin
+            eor_cycle[region] = cycle;
+          end
+          if (data[47:16] > max_count) begin
+            max_count = data[47:16];
+          end
           region++;
         end
         got++;

@@ -37,6 +37,9 @@ module ut_track_finder_tb;
   localparam int NO_STOP        = 1 << 20;
   localparam int RATE_SLACK     = 16;
   localparam int RACE_DELAYS    = 24;
+  localparam int MAX_PROFILES   = 16;
+  localparam int FLIGHT_WORDS   = 200;
+  localparam int FLIGHT_HOLD    = 6000;
 
   // ==========================================================================
   // Clocks
@@ -432,6 +435,24 @@ module ut_track_finder_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] lane_eor_cycle(input int k, input int r);
+    case (k)
+      0:       return u_lane0.eor_cycle[r];
+      1:       return u_lane1.eor_cycle[r];
+      2:       return u_lane2.eor_cycle[r];
+      default: return u_lane3.eor_cycle[r];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_max_count(input int k);
+    case (k)
+      0:       return u_lane0.max_count;
+      1:       return u_lane1.max_count;
+      2:       return u_lane2.max_count;
+      default: return u_lane3.max_count;
+    endcase
+  endfunction
+
   // ==========================================================================
   // Failure, watchdog and quiet check
   // ==========================================================================
@@ -606,8 +627,11 @@ module ut_track_finder_tb;
   // ==========================================================================
   logic [31:0] meta [16];
   logic [31:0] configs [3][67];
+  logic [31:0] profiles [6 * MAX_PROFILES];
   int          regions;
   int          config2_region;
+  int          flight_region;
+  int          profile_count;
   logic        overflow_expected;
 
   // Lines left at all ones show a missing or short file
@@ -632,7 +656,7 @@ module ut_track_finder_tb;
       meta[i] = '1;
     end
     $readmemh({dir, "meta.hex"}, meta);
-    for (int i = 10; i < 16; i++) begin
+    for (int i = 12; i < 16; i++) begin
       if (meta[i] != 0) begin
         bench_fail($sformatf("%smeta.hex line %0d: missing or not 0", dir, i));
       end
@@ -661,6 +685,29 @@ module ut_track_finder_tb;
         bench_fail($sformatf("%smeta.hex: second configuration from region %0d", dir, config2_region));
       end
       load_config({dir, "config2.hex"}, 1);
+    end
+    flight_region = -1;
+    if (meta[10] != 32'hFFFF_FFFF) begin
+      flight_region = int'(meta[10]);
+      if (flight_region >= regions) begin
+        bench_fail($sformatf("%smeta.hex: dense doublets in region %0d of %0d", dir, flight_region, regions));
+      end
+    end
+    profile_count = int'(meta[11]);
+    if (profile_count > MAX_PROFILES) begin
+      bench_fail($sformatf("%smeta.hex: %0d timed regions, at most %0d", dir, profile_count, MAX_PROFILES));
+    end
+    if (profile_count > 0) begin
+      for (int i = 0; i < 6 * MAX_PROFILES; i++) begin
+        profiles[i] = '1;
+      end
+      $readmemh({dir, "profiles.hex"}, profiles);
+      for (int p = 0; p < profile_count; p++) begin
+        if (profiles[6 * p] == '1 || profiles[6 * p + 5] == '1 || int'(profiles[6 * p]) < 1
+            || int'(profiles[6 * p]) >= regions) begin
+          bench_fail($sformatf("%sprofiles.hex: missing or bad timed region %0d", dir, p));
+        end
+      end
     end
     overflow_expected = 1'b0;
     for (int l = 0; l < 4; l++) begin
@@ -811,6 +858,67 @@ module ut_track_finder_tb;
           done = 1'b0;
         end
       end
+    end
+  endtask
+
+  // Returns once the lane with the most words of the dense region has given FLIGHT_WORDS of them. The
+  // region holds one dense doublet for each engine, and a lane runs at most its 16 credits behind its
+  // engine, so that doublet is still being issued.
+  task automatic wait_flight(output int lane);
+    int words;
+    int best;
+    int first;
+    if (flight_region < 0) begin
+      bench_fail("the case has no region of dense doublets");
+    end
+    lane = 0;
+    best = -1;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      words = lane_through(k, flight_region) - lane_through(k, flight_region - 1);
+      if (words > best) begin
+        best = words;
+        lane = k;
+      end
+    end
+    if (best < 2 * FLIGHT_WORDS) begin
+      bench_fail($sformatf("region %0d has %0d words on lane %0d, too few to catch in flight", flight_region,
+                           best, lane));
+    end
+    first = lane_through(lane, flight_region - 1);
+    while (got[lane] < first + FLIGHT_WORDS) begin
+      @(posedge core_clk);
+    end
+    if (got[lane] > first + FLIGHT_WORDS) begin
+      bench_fail($sformatf("lane %0d had given %0d words of region %0d before the wait", lane, got[lane] - first,
+                           flight_region));
+    end
+    $display("dense region %0d in flight at cycle %0d: lane %0d gave %0d of its %0d words, %s", flight_region,
+             cycle, lane, got[lane] - first, best, progress_report());
+  endtask
+
+  // Region time: cycles between the last end-of-region words of regions r - 1 and r over the lanes
+  task automatic report_profiles();
+    int          r;
+    logic [31:0] previous;
+    logic [31:0] latest;
+    for (int p = 0; p < profile_count; p++) begin
+      r        = int'(profiles[6 * p]);
+      previous = '0;
+      latest   = '0;
+      for (int k = 0; k < NUM_LANES; k++) begin
+        if (lane_eor_cycle(k, r - 1) > previous) begin
+          previous = lane_eor_cycle(k, r - 1);
+        end
+        if (lane_eor_cycle(k, r) > latest) begin
+          latest = lane_eor_cycle(k, r);
+        end
+      end
+      $display("DENSE_CYCLES region %0d nu %0d nv %0d doublets %0d block_pairs %0d pairings %0d cycles %0d", r,
+               profiles[6 * p + 1], profiles[6 * p + 2], profiles[6 * p + 3], profiles[6 * p + 4],
+               profiles[6 * p + 5], latest - previous);
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      $display("lane %0d: largest end-of-region count %0d", k, lane_max_count(k));
     end
   endtask
 
@@ -1013,6 +1121,18 @@ module ut_track_finder_tb;
       bench_fail($sformatf("lane %0d gave %0d words while not ready", lane, got[lane] - given));
     end
     lane_hold[lane] = 1'b0;
+
+    // Long stall inside a dense doublet
+    wait_flight(lane);
+    given = got[lane];
+    lane_hold[lane] = 1'b1;
+    repeat (FLIGHT_HOLD) @(posedge core_clk);
+    $display("lane %0d held not ready for %0d cycles inside region %0d, %s", lane, FLIGHT_HOLD, flight_region,
+             progress_report());
+    if (got[lane] != given) begin
+      bench_fail($sformatf("lane %0d gave %0d words while not ready", lane, got[lane] - given));
+    end
+    lane_hold[lane] = 1'b0;
     complete_case();
     finish_run(0);
   endtask
@@ -1187,6 +1307,7 @@ module ut_track_finder_tb;
 
   task automatic test_core_reset();
     int stop;
+    int lane;
 
     load_case("reset_a");
     configs[2] = configs[0];
@@ -1194,9 +1315,7 @@ module ut_track_finder_tb;
     check_idle_after_reset();
     race_guarded_writes();
     start_case();
-    while (!(max_started() >= 1 && got[0] + got[1] + got[2] + got[3] >= 64)) begin
-      @(posedge core_clk);
-    end
+    wait_flight(lane);
 
     // Core reset while a read is in flight
     fork
@@ -1261,6 +1380,7 @@ module ut_track_finder_tb;
     int          stop;
     int          low;
     int          high;
+    int          lane;
     logic [31:0] rdata;
     logic        err;
     logic        completed;
@@ -1269,9 +1389,7 @@ module ut_track_finder_tb;
     set_random_rates(40, 70, 20);
     check_idle_after_reset();
     start_case();
-    while (max_started() < 2 && max_started() < regions - 2) begin
-      @(posedge core_clk);
-    end
+    wait_flight(lane);
 
     // APB reset in the access phase of a read
     low  = 0;
@@ -1331,6 +1449,7 @@ module ut_track_finder_tb;
     int low;
     int high;
     int waited;
+    int lane;
 
     load_case("random");
     layer_gap      = '{0, 45, 75, 20};
@@ -1339,7 +1458,8 @@ module ut_track_finder_tb;
     check_idle_after_reset();
     start_case();
 
-    // Streams apart, inside the case
+    // Streams apart, inside the case, with a dense doublet in flight
+    wait_flight(lane);
     waited = 0;
     while (!(max_started() != min_started() && max_started() >= 1 && max_started() <= regions - 2)) begin
       @(posedge core_clk);
@@ -1347,6 +1467,10 @@ module ut_track_finder_tb;
       if (waited > 200000) begin
         bench_fail("the streams never reached different regions");
       end
+    end
+    if (got[lane] >= lane_through(lane, flight_region) - FLIGHT_WORDS) begin
+      bench_fail($sformatf("region %0d was nearly done on lane %0d before the streams came apart", flight_region,
+                           lane));
     end
     $display("disable at cycle %0d: layers in regions %0d %0d %0d %0d (started), took %0d %0d %0d %0d", cycle,
              started[0], started[1], started[2], started[3], taken[0], taken[1], taken[2], taken[3]);
@@ -1373,6 +1497,16 @@ module ut_track_finder_tb;
     finish_run(0);
   endtask
 
+  // Windows of up to 256 hits, lists that end inside a window, stale bank slots and timed regions
+  task automatic test_dense();
+    load_case("dense");
+    check_idle_after_reset();
+    start_case();
+    complete_case();
+    report_profiles();
+    finish_run(0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1385,6 +1519,7 @@ module ut_track_finder_tb;
       "apb_reset":  return 7;
       "disable":    return 8;
       "reconfig":   return 9;
+      "dense":      return 10;
       default:      return 1;
     endcase
   endfunction
@@ -1413,6 +1548,7 @@ module ut_track_finder_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "disable":    test_disable();
+      "dense":      test_dense();
       default:      bench_fail("unknown test");
     endcase
   end
