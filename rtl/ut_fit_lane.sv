@@ -486,18 +486,17 @@ module ut_fit_lane
   // ==========================================================================
   // Exit: track count and queue
   // ==========================================================================
-  localparam int COUNT_FIELD_W = 16;
 
   logic                     exit_track;
   logic                     exit_fail;
   logic                     queue_write;
   logic [TRACK_W-1:0]       queue_data;
-  logic [COUNT_FIELD_W-1:0] track_count_q;
+  logic [TRACK_COUNT_W-1:0] track_count_q;
 
   assign exit_track  = pipe6_valid_q & ~pipe6_eor_q & pipe6_pass_q;
   assign exit_fail   = pipe6_valid_q & ~pipe6_eor_q & ~pipe6_pass_q;
   assign queue_write = pipe6_valid_q & (pipe6_eor_q | pipe6_pass_q);
-  assign queue_data  = pipe6_eor_q ? {32'b0, track_count_q, {CHI2_W{1'b0}}, pipe6_tag_q}
+  assign queue_data  = pipe6_eor_q ? {16'b0, 32'(track_count_q), {CHI2_W{1'b0}}, pipe6_tag_q}
                                    : {pipe6_x_q, pipe6_tx_q, pipe6_y_q, pipe6_chi2_q, pipe6_tag_q};
 
   always_ff @(posedge clk) begin

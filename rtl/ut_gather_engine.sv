@@ -52,8 +52,6 @@ module ut_gather_engine
   localparam int LANE_W       = (LANES_PER_ENGINE > 1) ? $clog2(LANES_PER_ENGINE) : 1;
   localparam int CREDIT_W     = $clog2(LANE_CREDITS + 1);
 
-  localparam logic [3:0] LAST_STEP = 4'(SEARCH_PROBES + WINDOW_HITS - 1);
-
   // ==========================================================================
   // Intake
   // ==========================================================================
@@ -146,10 +144,16 @@ module ut_gather_engine
   logic [RESULT_DEPTH-1:0][POS_W-1:0]                  ent_x0_q;
   logic [RESULT_DEPTH-1:0][POS_W-1:0]                  ent_x3_q;
   logic [RESULT_DEPTH-1:0][POS_W-1:0]                  ent_ty_q;
-  logic [RESULT_DEPTH-1:0][WINDOW_HITS-1:0][POS_W-1:0] ent_u_q;
-  logic [RESULT_DEPTH-1:0][WINDOW_HITS-1:0][POS_W-1:0] ent_v_q;
-  logic [RESULT_DEPTH-1:0][1:0]                        ent_u_count_q;
-  logic [RESULT_DEPTH-1:0][1:0]                        ent_v_count_q;
+  logic [RESULT_DEPTH-1:0][BLOCK_HITS-1:0][POS_W-1:0]  ent_u_q;
+  logic [RESULT_DEPTH-1:0][BLOCK_HITS-1:0][POS_W-1:0]  ent_v_q;
+  logic [RESULT_DEPTH-1:0][2:0]                        ent_u_count_q;
+  logic [RESULT_DEPTH-1:0][2:0]                        ent_v_count_q;
+  logic [RESULT_DEPTH-1:0]                             ent_drain_q;
+
+  // Parked doublets, one place per result entry
+  logic [RESULT_DEPTH-1:0]                             park_valid_q;
+  logic [RESULT_DEPTH-1:0]                             park_u_more_q;
+  logic [RESULT_DEPTH-1:0]                             park_v_more_q;
 
   // ==========================================================================
   // Dispatch
@@ -163,10 +167,12 @@ module ut_gather_engine
   logic [3:0]                act_step_q;
   logic [TAG_W-1:0]          act_tag_q;
   logic [ENTRY_W-1:0]        act_entry_q;
+  logic                      act_u_more_q;
   logic                      wait_valid_q;
   logic [3:0]                wait_step_q;
   logic [TAG_W-1:0]          wait_tag_q;
   logic [ENTRY_W-1:0]        wait_entry_q;
+  logic                      wait_u_more_q;
   logic                      read_buf_q;
 
   logic [ENTRY_W-1:0]        alloc_q;
@@ -179,12 +185,19 @@ module ut_gather_engine
   logic                      allocate;
   logic                      act_more;
   logic                      act_free;
+  logic                      resume;
+  logic                      pass_end;
+  logic                      drain;
   logic                      pop;
 
   assign entry_room  = fill_q != (ENTRY_W+1)'(RESULT_DEPTH);
-  assign act_more    = act_valid_q & (act_step_q != LAST_STEP);
+  // A parked doublet whose block pair has been issued takes the free slot
+  // ahead of a new doublet
+  assign pass_end    = act_valid_q & ((act_step_q == STEP_FIRST_END) | (act_step_q == STEP_PASS_END));
+  assign act_more    = act_valid_q & ~pass_end;
   assign act_free    = ~act_more;
-  assign dispatch    = act_free & head_valid & head_doublet & buffer_ok[head_tag[0]] & entry_room;
+  assign resume      = act_free & park_valid_q[head_q] & ent_drain_q[head_q];
+  assign dispatch    = act_free & ~resume & head_valid & head_doublet & buffer_ok[head_tag[0]] & entry_room;
   assign alloc_last   = alloc_q - ENTRY_W'(1);
   assign marker_join  = (fill_q != '0) & ~ent_eor_q[alloc_last] & ~ent_eor_after_q[alloc_last]
                       & ~ent_ready_q[alloc_last];
@@ -218,22 +231,30 @@ module ut_gather_engine
       wait_valid_q <= 1'b0;
     end else begin
       act_valid_q  <= wait_valid_q;
-      wait_valid_q <= act_more | dispatch;
+      wait_valid_q <= act_more | dispatch | resume;
     end
   end
 
   always_ff @(posedge clk) begin
-    act_step_q  <= wait_step_q;
-    act_tag_q   <= wait_tag_q;
-    act_entry_q <= wait_entry_q;
+    act_step_q   <= wait_step_q;
+    act_tag_q    <= wait_tag_q;
+    act_entry_q  <= wait_entry_q;
+    act_u_more_q <= wait_u_more_q;
     if (dispatch) begin
-      wait_step_q  <= '0;
-      wait_tag_q   <= head_tag;
-      wait_entry_q <= alloc_q;
+      wait_step_q   <= '0;
+      wait_tag_q    <= head_tag;
+      wait_entry_q  <= alloc_q;
+      wait_u_more_q <= 1'b0;
+    end else if (resume) begin
+      wait_step_q   <= STEP_PASS_READ;
+      wait_tag_q    <= ent_tag_q[head_q];
+      wait_entry_q  <= head_q;
+      wait_u_more_q <= park_u_more_q[head_q];
     end else begin
-      wait_step_q  <= act_step_q + 4'd1;
-      wait_tag_q   <= act_tag_q;
-      wait_entry_q <= act_entry_q;
+      wait_step_q   <= act_step_q + 4'd1;
+      wait_tag_q    <= act_tag_q;
+      wait_entry_q  <= act_entry_q;
+      wait_u_more_q <= act_u_more_q;
     end
     read_buf_q <= dispatch ? head_tag[0] : act_tag_q[0];
   end
@@ -311,65 +332,155 @@ module ut_gather_engine
   // ==========================================================================
   // List searches
   // ==========================================================================
+  // A further block pair re-reads u block a + 1 from its start with v block
+  // 0, or keeps u block a and reads v block b + 1
   logic               u_hit;
   logic [POS_W-1:0]   u_hit_pos;
   logic [1:0]         u_hit_index;
-  logic [1:0]         u_hit_total;
+  logic [2:0]         u_hit_total;
+  logic               u_count_we;
+  logic               u_collect;
+  logic [2:0]         u_total;
   logic               v_hit;
   logic [POS_W-1:0]   v_hit_pos;
   logic [1:0]         v_hit_index;
-  logic [1:0]         v_hit_total;
+  logic [2:0]         v_hit_total;
+  logic               v_count_we;
+  logic               v_collect;
+  logic [2:0]         v_total;
 
-  ut_search_list u_search_u (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .active_valid (act_valid_q),
-    .active_step  (act_step_q),
-    .wait_valid   (wait_valid_q),
-    .wait_step    (wait_step_q),
-    .wait_length  (u_length[wait_tag_q[0]]),
-    .dispatch     (dispatch),
-    .head_lower   (head_u_lower),
-    .head_upper   (head_u_upper),
-    .read_buf     (read_buf_q),
-    .rdata0       (u0_rdata[HIT_W-1 -: POS_W]),
-    .rdata1       (u1_rdata[HIT_W-1 -: POS_W]),
-    .read_addr    (u_read_addr),
-    .hit_o        (u_hit),
-    .hit_pos_o    (u_hit_pos),
-    .hit_index_o  (u_hit_index),
-    .hit_total_o  (u_hit_total)
+  ut_search_list #(
+    .ENTRIES (RESULT_DEPTH)
+  ) u_search_u (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active_valid   (act_valid_q),
+    .active_step    (act_step_q),
+    .active_entry   (act_entry_q),
+    .wait_valid     (wait_valid_q),
+    .wait_step      (wait_step_q),
+    .wait_length    (u_length[wait_tag_q[0]]),
+    .dispatch       (dispatch),
+    .head_lower     (head_u_lower),
+    .head_upper     (head_u_upper),
+    .resume         (resume),
+    .resume_entry   (head_q),
+    .resume_restart (1'b0),
+    .resume_collect (~park_v_more_q[head_q]),
+    .read_buf       (read_buf_q),
+    .rdata0         (u0_rdata[HIT_W-1 -: POS_W]),
+    .rdata1         (u1_rdata[HIT_W-1 -: POS_W]),
+    .read_addr      (u_read_addr),
+    .collect_o      (u_collect),
+    .total_o        (u_total),
+    .hit_o          (u_hit),
+    .hit_pos_o      (u_hit_pos),
+    .hit_index_o    (u_hit_index),
+    .hit_total_o    (u_hit_total),
+    .hit_count_we_o (u_count_we)
   );
 
-  ut_search_list u_search_v (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .active_valid (act_valid_q),
-    .active_step  (act_step_q),
-    .wait_valid   (wait_valid_q),
-    .wait_step    (wait_step_q),
-    .wait_length  (v_length[wait_tag_q[0]]),
-    .dispatch     (dispatch),
-    .head_lower   (head_v_lower),
-    .head_upper   (head_v_upper),
-    .read_buf     (read_buf_q),
-    .rdata0       (v0_rdata[HIT_W-1 -: POS_W]),
-    .rdata1       (v1_rdata[HIT_W-1 -: POS_W]),
-    .read_addr    (v_read_addr),
-    .hit_o        (v_hit),
-    .hit_pos_o    (v_hit_pos),
-    .hit_index_o  (v_hit_index),
-    .hit_total_o  (v_hit_total)
+  ut_search_list #(
+    .ENTRIES (RESULT_DEPTH)
+  ) u_search_v (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active_valid   (act_valid_q),
+    .active_step    (act_step_q),
+    .active_entry   (act_entry_q),
+    .wait_valid     (wait_valid_q),
+    .wait_step      (wait_step_q),
+    .wait_length    (v_length[wait_tag_q[0]]),
+    .dispatch       (dispatch),
+    .head_lower     (head_v_lower),
+    .head_upper     (head_v_upper),
+    .resume         (resume),
+    .resume_entry   (head_q),
+    .resume_restart (~park_v_more_q[head_q]),
+    .resume_collect (1'b1),
+    .read_buf       (read_buf_q),
+    .rdata0         (v0_rdata[HIT_W-1 -: POS_W]),
+    .rdata1         (v1_rdata[HIT_W-1 -: POS_W]),
+    .read_addr      (v_read_addr),
+    .collect_o      (v_collect),
+    .total_o        (v_total),
+    .hit_o          (v_hit),
+    .hit_pos_o      (v_hit_pos),
+    .hit_index_o    (v_hit_index),
+    .hit_total_o    (v_hit_total),
+    .hit_count_we_o (v_count_we)
   );
+
+  // ==========================================================================
+  // Block pairs
+  // ==========================================================================
+  // At a block pair's end, a full v block is followed by the next v block,
+  // else a full u block by the next u block with v block 0. After a pair
+  // that read u, an empty block on either side ends the doublet. The
+  // decision is registered, so a parked doublet is marked one cycle after
+  // it left the ring.
+  logic                 u_full;
+  logic                 v_full;
+  logic                 more;
+  logic                 pend_q;
+  logic [ENTRY_W-1:0]   pend_entry_q;
+
+  assign u_full = u_total == 3'(BLOCK_HITS);
+  assign v_full = v_total == 3'(BLOCK_HITS);
+  assign more   = u_collect ? (u_total != '0) & (v_total != '0) & (u_full | v_full)
+                            : v_full | act_u_more_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_q       <= 1'b0;
+      park_valid_q <= '0;
+      ent_drain_q  <= '0;
+    end else begin
+      pend_q <= pass_end & more;
+      for (int e = 0; e < RESULT_DEPTH; e++) begin
+        if (pend_q && pend_entry_q == ENTRY_W'(e)) begin
+          park_valid_q[e] <= 1'b1;
+        end else if (resume && head_q == ENTRY_W'(e)) begin
+          park_valid_q[e] <= 1'b0;
+        end
+        if (drain && head_q == ENTRY_W'(e)) begin
+          ent_drain_q[e] <= 1'b1;
+        end else if (resume && head_q == ENTRY_W'(e)) begin
+          ent_drain_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_end) begin
+      pend_entry_q <= act_entry_q;
+    end
+    for (int e = 0; e < RESULT_DEPTH; e++) begin
+      if (pass_end && act_entry_q == ENTRY_W'(e)) begin
+        park_u_more_q[e] <= u_collect ? u_full : act_u_more_q;
+        park_v_more_q[e] <= v_full;
+      end
+    end
+  end
 
   // ==========================================================================
   // Region end
   // ==========================================================================
   // Every doublet of the region was dispatched before its end marker, so
-  // the region is finished once neither ring slot holds one of them.
+  // the region is finished once neither ring slot nor a parking place
+  // holds one of them.
+  logic [RESULT_DEPTH-1:0] parked_here;
+
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_parked_here
+    assign parked_here[e] = (park_valid_q[e] | (pend_q & (pend_entry_q == ENTRY_W'(e))))
+                          & (ent_tag_q[e] == marker_tag_q);
+  end
+
   assign marker_done = marker_q
                      & ~(act_valid_q & (act_tag_q == marker_tag_q))
-                     & ~(wait_valid_q & (wait_tag_q == marker_tag_q));
+                     & ~(wait_valid_q & (wait_tag_q == marker_tag_q))
+                     & ~|parked_here;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,9 +509,9 @@ module ut_gather_engine
   // ==========================================================================
   // Result entries
   // ==========================================================================
-  // Hits arrive one cycle after the window compare, so an entry becomes
-  // ready one cycle after its last window step. A popped entry clears its
-  // ready flag.
+  // Hits arrive one cycle after the block compare, so an entry becomes
+  // ready one cycle after a block pair's last step. A popped or drained
+  // entry clears its ready flag.
   logic                 window_q;
   logic                 window_last_q;
   logic [ENTRY_W-1:0]   window_entry_q;
@@ -410,8 +521,8 @@ module ut_gather_engine
       window_q      <= 1'b0;
       window_last_q <= 1'b0;
     end else begin
-      window_q      <= act_valid_q & (act_step_q >= 4'(SEARCH_PROBES));
-      window_last_q <= act_valid_q & (act_step_q == LAST_STEP);
+      window_q      <= act_valid_q & (act_step_q >= STEP_LAST_PROBE) & (act_step_q != STEP_PASS_READ);
+      window_last_q <= pass_end;
     end
   end
 
@@ -428,7 +539,7 @@ module ut_gather_engine
           ent_ready_q[e] <= 1'b1;
         end else if (marker_done && marker_alone_q && marker_entry_q == ENTRY_W'(e)) begin
           ent_ready_q[e] <= 1'b1;
-        end else if (pop && head_q == ENTRY_W'(e)) begin
+        end else if ((pop || drain) && head_q == ENTRY_W'(e)) begin
           ent_ready_q[e] <= 1'b0;
         end
       end
@@ -459,8 +570,12 @@ module ut_gather_engine
         if (v_hit) begin
           ent_v_q[e][v_hit_index] <= v_hit_pos;
         end
-        ent_u_count_q[e] <= u_hit_total;
-        ent_v_count_q[e] <= v_hit_total;
+        if (u_count_we) begin
+          ent_u_count_q[e] <= u_hit_total;
+        end
+        if (v_count_we) begin
+          ent_v_count_q[e] <= v_hit_total;
+        end
       end
     end
   end
@@ -483,6 +598,7 @@ module ut_gather_engine
   logic [LANES_PER_ENGINE-1:0][CREDIT_W-1:0]   credit_q;
 
   logic                                        top_ready_q;
+  logic                                        top_more_q;
   logic                                        top_eor_q;
   logic                                        top_eor_after_q;
   logic                                        top_empty_q;
@@ -516,23 +632,27 @@ module ut_gather_engine
   assign pair_last    = pair_row_end & (u_index_q == top_u_last_q);
   assign pairs_end    = top_ready_q & ~eor_phase & (top_empty_q | (pair_go & pair_last));
   assign eor_end      = top_ready_q & eor_phase & (&(eor_sent_q | eor_send));
-  assign pop          = eor_end | (pairs_end & ~top_eor_after_q);
+  assign drain        = pairs_end & top_more_q;
+  assign pop          = eor_end | (pairs_end & ~top_more_q & ~top_eor_after_q);
   assign head_next    = pop ? head_q + ENTRY_W'(1) : head_q;
 
+  // A drained entry waits for its next block pair, so its ready flag is
+  // not copied in the cycle that clears it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       top_ready_q <= 1'b0;
     end else begin
-      top_ready_q <= ent_ready_q[head_next];
+      top_ready_q <= ent_ready_q[head_next] & ~drain;
     end
   end
 
   always_ff @(posedge clk) begin
+    top_more_q      <= park_valid_q[head_next];
     top_eor_q       <= ent_eor_q[head_next];
     top_eor_after_q <= ent_eor_after_q[head_next];
     top_empty_q     <= (ent_u_count_q[head_next] == '0) | (ent_v_count_q[head_next] == '0);
-    top_u_last_q    <= ent_u_count_q[head_next] - 2'd1;
-    top_v_last_q    <= ent_v_count_q[head_next] - 2'd1;
+    top_u_last_q    <= 2'(ent_u_count_q[head_next] - 3'd1);
+    top_v_last_q    <= 2'(ent_v_count_q[head_next] - 3'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -552,7 +672,7 @@ module ut_gather_engine
           v_index_q <= v_index_q + 2'd1;
         end
       end
-      if (pairs_end && top_eor_after_q) begin
+      if (pairs_end && !top_more_q && top_eor_after_q) begin
         tail_q <= 1'b1;
       end
       if (eor_end) begin
@@ -621,7 +741,7 @@ module ut_gather_engine
   assign quad_eor   = quad_eor_q;
   assign quad_data  = quad_data_q;
 
-  assign idle_o = intake_idle & ~act_valid_q & ~wait_valid_q & ~marker_q
+  assign idle_o = intake_idle & ~act_valid_q & ~wait_valid_q & ~marker_q & ~pend_q & ~|park_valid_q
                 & (fill_q == '0) & ~|quad_valid_q;
 
 endmodule

@@ -163,9 +163,9 @@ module ut_hit_ingest
   logic                past_limit;
   logic                stop_past;
   logic                stop_end;
-  logic                ready_idle;
-  logic                ready_hit;
-  logic                ready_end;
+  (* keep *) logic     ready_idle;
+  (* keep *) logic     ready_hit;
+  (* keep *) logic     ready_end;
   logic                ready_next;
 
   assign held        = skid_count_q + {1'b0, keep};
@@ -180,7 +180,9 @@ module ut_hit_ingest
   assign stop_end   = limit_en_i & (past_limit | at_limit);
 
   // The pins arrive 580 ps into the cycle, so pin_valid and pin_eor only
-  // select between terms that already hold the reset.
+  // select between terms that already hold the reset. The terms are kept
+  // as nets, because ABC times every input from 0 and had folded the pins
+  // seven gates deep into them.
   assign ready_idle = rst_n & run_i & space_idle & !stop_past;
   assign ready_hit  = rst_n & run_i & space_taken & !stop_past;
   assign ready_end  = rst_n & run_i & space_taken & !stop_end;

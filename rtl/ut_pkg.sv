@@ -28,8 +28,16 @@ package ut_pkg;
   localparam int HELD_HITS     = 16;
   localparam int QUEUE_DEPTH   = 128;
   localparam int LANE_CREDITS  = 16;
-  localparam int WINDOW_HITS   = 3;
+  localparam int BLOCK_HITS    = 4;
   localparam int SEARCH_PROBES = 8;
+  localparam int TRACK_COUNT_W = 28;
+
+  // Search context steps: probes 0 to 7, block 0 ends at 10, a further
+  // block pair reads at 11 and ends at 15
+  localparam logic [3:0] STEP_LAST_PROBE = 4'd7;
+  localparam logic [3:0] STEP_FIRST_END  = 4'd10;
+  localparam logic [3:0] STEP_PASS_READ  = 4'd11;
+  localparam logic [3:0] STEP_PASS_END   = 4'd15;
 
   // Configuration reset values
   localparam logic [WINDOW_W-1:0] SLOPE_WINDOW_RESET  = 12'h400;

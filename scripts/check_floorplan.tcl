@@ -69,12 +69,23 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# Once the outline is frozen, a later netlist keeps the frozen die and its
+# utilization is held to the placed ceiling alone
 set target    [setting CORE_UTILIZATION]
 set tolerance [setting CORE_UTILIZATION_TOLERANCE]
+set ceiling   [setting PLACED_UTILIZATION_MAX]
 set outline_utilization [expr {100.0 * $netlist_area / $core_area}]
-judge [expr {abs($outline_utilization - $target) <= $tolerance}] utilization \
-  [format "synthesized cells and macros %.2f%% of the core, target %s +- %s" \
-    $outline_utilization $target $tolerance]
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+  judge [expr {abs([um [$die dy]] - $::env(DIE_HEIGHT)) < 0.001}] frozen_outline \
+    [format "die height %.3f um, frozen at %s um" [um [$die dy]] $::env(DIE_HEIGHT)]
+  judge [expr {$outline_utilization <= $ceiling}] utilization \
+    [format "synthesized cells and macros %.2f%% of the frozen core, at most %s (sized for %s at freeze)" \
+      $outline_utilization $ceiling $target]
+} else {
+  judge [expr {abs($outline_utilization - $target) <= $tolerance}] utilization \
+    [format "synthesized cells and macros %.2f%% of the core, target %s +- %s" \
+      $outline_utilization $target $tolerance]
+}
 
 set placed_area 0.0
 set unplaced 0
@@ -87,7 +98,6 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
-set ceiling [setting PLACED_UTILIZATION_MAX]
 judge [expr {$placed_utilization <= $ceiling}] placed_utilization \
   [format "placed cells and macros %.2f%% of the core, at most %s" $placed_utilization $ceiling]
 judge [expr {$unplaced == 0}] placement "$unplaced instances unplaced"
