@@ -124,9 +124,10 @@ A second reading of the plan and the requirements raised the cases below. Each i
      - A u window with four hits, where the true track uses the fourth, loses the track, although the
        requirements ask for every u-v pairing.
      - serious
-     - Open. The three-hit cap stays (specification section 9). Lifting it needs further passes over dense
-       windows and a variable cost per doublet. Listed as a known deviation.
-     - ``test=limits`` shows the cap
+     - Fixed after RTL freeze. Every window hit is read in blocks of four and every pairing is issued, in
+       block pairs (specification 3.4), at the cost given in specification 4.3. Section 3 below holds the
+       review of that change.
+     - ``test=dense``, ``test=limits`` (four- and five-hit windows)
    * - S2
      - After a core reset alone the four layers restart mid-region and stay one region apart for ever,
        with no error flagged.
@@ -153,3 +154,117 @@ A second reading of the plan and the requirements raised the cases below. Each i
      - serious
      - The datapath copies the configuration only while the slice is idle (specification 6.3).
      - ``test=apb_reset``
+
+3. Review of the window-cap change
+==================================
+
+The change that pairs every window hit was reviewed before its RTL on the requirements and the changed
+specification alone, by working cases through the text. Cases C1 to C3 and M1 to M3 came from a reading of
+the plan change and the gather RTL as it stood, and cases V1 to V10 from the review of the specification.
+Each is entered with its outcome and the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The first window hit is missing or stale at the list limits. With n = 256, pos(i) = 8i - 1024 and
+       the window [1012, 1020], every probe compares less and slot 255 (1016, inside) is never probed.
+       With n = 1, pos(0) = 0 and the window [480, 520], the last greater-or-equal probe is slot 1, past
+       the list, which holds an earlier region's 500.
+     - serious
+     - The held probe counts only below n. With no greater-or-equal probe, slot 255 is read as the first
+       slot of block 0 (specification 3.4 and 4.3).
+     - ``test=dense`` (list ends, stale slots)
+   * - C2
+     - Window reads need a list-length stop. With n = 256 and every hit inside, slot 256 wraps to bank
+       address 0 and the doublet never ends. With n = 10, slot 10 may hold an earlier region's hit.
+     - serious
+     - Slots are 9-bit numbers compared with n, and a slot at or past n is never a hit, so a block of
+       them ends the list. A block pair always takes a fixed number of reads.
+     - ``test=dense`` (full lists of 256 hits, stale slots); four-state reset simulation
+       (``make reset-sim``)
+   * - C3
+     - The lane's 16-bit track count wraps: with ``CHI2_CUT`` = 4095 and one doublet of 256 x 256
+       pairings, a lane emits 65,536 tracks and reports 0.
+     - serious
+     - The count is 32 bits wide in bits [47:16] of the end-of-region word (specification 2.3), and no
+       other count grows with the window (specification 3.4).
+     - ``test=dense`` (two 256 x 256 doublets, 65,536 tracks on each lane)
+   * - M1
+     - At one quadruplet per cycle the credit round trip must stay within the 16 credits.
+     - minor
+     - The round trip is 12 cycles (specification 10.2), so credits never stall a lane whose ready is high.
+     - ``test=dense`` (timed regions), ``test=lane_stall`` (a lane held 6,000 cycles inside a 32 x 32
+       doublet)
+   * - M2
+     - If the inside/outside compare steered the bank address and enables, the one-cycle search path
+       would gain a new endpoint.
+     - minor
+     - Block reads take a fixed number of steps, and a block pair's end is registered, so the compare
+       still steers only the address mux. A doublet with a further block pair leaves the search ring and
+       parks, and the free slot is taken from registers.
+     - run window-cap-place (bank address paths above +28 ps at global route)
+   * - M3
+     - The end-of-region token must follow the engine's last quadruplet, not its last block read.
+     - minor
+     - Tokens are issued from the result entry after its last block pair's pairings.
+     - ``test=dense``, ``test=core_reset``, ``test=disable``
+   * - V1
+     - Section 9 still stated the three-hit cap, so a window of Nu = 5 and Nv = 1 gave 3 pairings there and
+       5 in section 3.4.
+     - serious
+     - Section 9 now states only that the budget holds for windows of up to three hits.
+     - ``test=dense`` (windows of five hits, the 5 x 6 example)
+   * - V2
+     - The budget assumed 3 window reads, while a four-slot block seems to need 4, which gives exactly
+       1,536 cycles with no margin.
+     - serious
+     - The last greater-or-equal probe holds slot r, so three reads complete block 0 (specification 4.3).
+     - ``test=workload`` (``FIGURE region_cycles 1408``)
+   * - V3
+     - Section 4.3 gave no cost for a dense window.
+     - minor
+     - T = Nu x Nv + 13 (P - 1) cycles of issue per doublet (specification 4.3).
+     - ``test=dense`` (``DENSE_CYCLES`` within 8% of T)
+   * - V4
+     - Sections 4.1 and 10.2 quoted a load of 9 quadruplets per 11 cycles.
+     - minor
+     - Both now compare the credits with one quadruplet per cycle.
+     - ``test=dense``
+   * - V5
+     - If the done pulse triggered the token, the token would overtake the pairings of a dense doublet.
+     - minor
+     - The buffer is released after the last block read, and the token follows the last quadruplet.
+     - ``test=dense``, ``test=lane_stall``
+   * - V6
+     - Whether the end-of-region token takes a credit was not stated.
+     - minor
+     - It takes a credit like a quadruplet (specification 4.1).
+     - ``test=lane_stall``, ``test=dense``
+   * - V7
+     - The formula for P gives 2 for Nu = 4 and Nv = 0, where the rules give 1.
+     - minor
+     - P = 1 when either window is empty.
+     - model self-test (Nu and Nv from 0 to 20 and up to 256)
+   * - V8
+     - The text could be read as pairing unsorted input in full.
+     - minor
+     - Unsorted input can lose pairings: a block that is not full ends its list, and a hit below r is
+       never read.
+     - ``test=dense`` (unsorted lists ending at slots 252 and 255)
+   * - V9
+     - Block indices reused the names of the doublet number and the search bit.
+     - editorial
+     - Blocks are now i (u) and j (v).
+     - \-
+   * - V10
+     - The end-of-region word had no layout table.
+     - editorial
+     - Table added in specification 2.3.
+     - \-
