@@ -178,6 +178,10 @@ bad-floorplan:
 	$(call expect,floorplan,good,verdict) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	PLACED_ODB=$(BAD_DIR)/floorplan/turned.odb \
 	  $(call expect,floorplan,turned,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	PLACED_UTILIZATION_MAX=50 \
+	  $(call expect,floorplan,crowded,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	DIE_HEIGHT=95.04 \
+	  $(call expect,floorplan,other_outline,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # The FF views against the flat table of make check-views: the SS views in
@@ -218,6 +222,25 @@ own-checks-bad:
 	echo "OWN_CHECKS_BAD PASS"
 
 .PHONY: own-checks-bad $(foreach case,$(BAD_CASES),bad-$(case))
+
+# ============================================================================
+# Run record excerpts
+# ============================================================================
+# The bit-slice report of make check-bitslice, the worst paths through the
+# bit-slice registers in the full sign-off run and the flow's worst path into
+# each lane, for runs/RUN/bitslice.txt. The built files are named in the
+# recipe, so nothing is rebuilt, and a report older than the database stops it.
+RUN_DIR        ?= runs/$(RUN)
+LANE_PATHS_DIR ?= $(RESULT_DIR)/reports
+
+bitslice-excerpt:
+	@test -n "$(RUN)" || { echo "bitslice-excerpt: name the run, as in make bitslice-excerpt RUN=NAME"; exit 1; }
+	CHECK_REPORT_DIR=$(LANE_PATHS_DIR) $(OPENROAD) scripts/report_lane_paths.tcl
+	python3 scripts/bitslice_excerpt.py --run $(RUN) --database $(FINAL_ODB) \
+	  --check $(RESULT_DIR)/reports/bitslice_check.txt --paths $(LANE_PATHS_DIR)/lane_paths.txt \
+	  --signoff $(SIGNOFF_OUT)/full --out $(RUN_DIR)/bitslice.txt
+
+.PHONY: bitslice-excerpt
 
 # ============================================================================
 # Checks

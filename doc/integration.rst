@@ -2,82 +2,261 @@
 UT track finder slice: integration notes
 ==========================================
 
-1. Placement in the chip
-========================
+1. Block
+========
 
-The chip carries 48 slices in a column of abutted blocks. North and south neighbors are other slices, so
-the north edge has no pins and the south edge carries only the APB, scan, clock and reset pins. The hit
-streams enter on the west edge from the event distributor, and the track lanes leave on the east edge.
+``ut_track_finder`` is one slice of the downstream-track trigger, a flat ASAP7 block with nine fakeram
+macros. The chip carries 48 slices in a column of abutted blocks, and each slice takes one region of one
+event at a time. North and south neighbours are other slices, so the north edge has no pins and the south
+edge carries only the APB, scan, clock and reset pins. The hit streams enter on the west edge from the event
+distributor, and the track lanes leave on the east edge.
 
-The block is 198.72 x 99.36 um (run place-lpe1). The outline is fixed at RTL freeze. Its power pins are on M9,
-and signals use M1 to M7 only, so M8 and M9 above the block are free for the chip's grid.
+The outline is 198.72 x 99.36 um, fixed at RTL freeze (run place-lpe1). Signals are routed on M1 to M7, and
+the block's own supply mesh takes M8 and M9. The figures below come from run eco-vt (commit 19bc250) unless
+another run is named.
 
-2. Distributor and consumers
-============================
+2. Pins
+=======
 
-The hit ports have 580 ps of the 891.26 ps period outside the block, in both directions. Inside, the data go
-straight into pin flops and every ready comes from a flop.
+Signal pins sit at the die edge, on M4 on the west and east edges and on M5 on the south edge, 0.384 um
+apart within a group. The groups of the abstract LEF of run eco-vt are given in the following table, with
+the span of the pin centres in um from the die's south-west corner.
 
-The distributor must offer each layer independently. A distributor that waits until all four layers have
-taken a word before it offers the next deadlocks the slice (specification 4.2). After a core reset it must
-restart all four layers at the start of one region before the enable is written.
+================  ==============================================  =====  =====  ====================
+group             pins                                            edge   layer  span (um)
+================  ==============================================  =====  =====  ====================
+hit stream 0      ``hit0_valid``, ``hit0_eor``, ``hit0_data``,    west   M4     y 83.244 to 96.300
+                  ``hit0_ready``
+hit stream 1      ``hit1_*``                                      west   M4     y 58.908 to 71.964
+hit stream 2      ``hit2_*``                                      west   M4     y 34.620 to 47.676
+hit stream 3      ``hit3_*``                                      west   M4     y 10.332 to 23.388
+track lane 0      ``track_*[0]``, ``track_data[63:0]``            east   M4     y 71.916 to 97.260
+track lane 1      ``track_*[1]``, ``track_data[127:64]``          east   M4     y 23.340 to 48.684
+clocks, resets    ``core_clk``, ``core_rst_n``, ``apb_clk``,      south  M5     x 68.940 to 70.092
+                  ``apb_rst_n``
+APB               ``apb_psel`` to ``apb_pslverr``                 south  M5     x 84.924 to 115.644
+scan              ``scan_en``, ``scan_in``, ``scan_out``          south  M5     x 116.028 to 122.172
+================  ==============================================  =====  =====  ====================
 
-The consumer of each lane must raise ``track_ready`` without waiting on the output of another lane. A lane
-held not-ready stops every lane once its credits are spent, and the slice resumes without loss when the lane
-is ready again.
+The clock pins stand in the channel between the south bank cluster and the doublet queue, so that no macro
+lies in front of them (doc/floorplan.rst section 3).
 
-3. Clocks and resets
+3. Power
+========
+
+The supply pins are the block's M9 straps. Each strap is 1.6 um wide and runs from y = 1.071 um to
+y = 98.289 um. The straps of the abstract LEF of run eco-vt are given in the following table.
+
+=====  =======  ============================================
+net    straps   west edges (um)
+=====  =======  ============================================
+VDD    9        5.48 + 21.6 k, for k = 0 to 8
+VSS    10       2.28 + 21.6 k, for k = 0 to 9
+=====  =======  ============================================
+
+The block's grid joins the M1 rails to these straps through M5 to M8 (doc/floorplan.rst section 4). The
+chip's grid must connect to every strap, because the sign-off took each one as an ideal supply when it
+found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.67% on VSS (run eco-vt). The chip's own drop
+to the straps comes on top. In a column of slices the straps of every slice stand at the same x, and each
+stops short of the north and south edges, so the chip bridges them from slice to slice. The abstract
+obstructs M1 to M9 over the whole outline, so nothing of the chip but these connections may be drawn over
+the block.
+
+4. Clocks and resets
 ====================
 
-``core_clk`` and ``apb_clk`` are asynchronous. Both clocks must run while either reset is asserted, because
-the resets act synchronously after their synchronizers. Each reset must be held for at least 3 cycles of each
-clock. Reset latencies are given in specification 10.5.
+``core_clk`` runs at 1.122 GHz (891.265 ps) at SS and ``apb_clk`` at 100 MHz, asynchronous to each other.
+In scan shift one tester clock drives both clock pins at 250 MHz.
 
-In scan shift both clock ports are driven from one tester clock at 250 MHz with ``scan_en`` at 1.
+The port budgets of section 5 count from the mean clock arrival at the block's registers, and the Liberty
+models carry the insertion delay of each clock pin as clock-tree-path arcs. The mean arrival from the clock
+pin is given in the following table (sign-off of run eco-vt, func mode).
 
-4. Software
+==========  ========  ========  ========
+clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    296.2 ps  219.2 ps  177.3 ps
+apb_clk     340.9 ps  251.8 ps  198.7 ps
+==========  ========  ========  ========
+
+The 322 ``core_clk`` registers on port paths are clocked within 27.8 ps of that mean at SS (run eco-vt).
+
+Both resets are active low and asynchronous at the pin, and each passes a two-flop synchronizer in every
+domain that it clears (specification section 5.2). Both clocks must run while either reset is asserted,
+because the resets act synchronously after their synchronizers, and each reset must be held for at least 3
+cycles of each clock. The SDC bounds each reset pin to the first stage of its synchronizers by one period of
+that stage's clock, ignoring clock latency, with no hold check. The cycle latencies from the reset pins to
+the ports are given in specification section 10.5.
+
+5. Port budgets
+===============
+
+The port budgets of signoff/ut_track_finder.limits.toml give the delay outside the block in func mode, counted
+from the mean clock arrival of section 4. Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and
+every output to drive 10 fF, and every port but the two clock pins meets a buffer of its own beside its pin
+inside the block. The minimum delay outside is 0 on every port, so the block needs no hold delay from the
+chip. The following table gives each budget and the slack that the block leaves on it in run eco-vt, the worst
+setup slack at SS and the worst hold slack at FF over the worst path of each endpoint.
+
+=============  ================================================  ===  ======  ==============  =============
+group          ports                                             dir  budget  setup, SS (ps)  hold, FF (ps)
+=============  ================================================  ===  ======  ==============  =============
+hit inputs     ``hit*_valid``, ``hit*_eor``, ``hit*_data``       in   580 ps  +17.3           +24.6
+hit readys     ``hit*_ready``                                    out  580 ps  +52.9           +68.9
+track ready    ``track_ready``                                   in   360 ps  +35.3           +36.6
+track outputs  ``track_valid``, ``track_eor``, ``track_data``    out  400 ps  +158.9          +60.3
+APB inputs     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in   4 ns    +5,500.4        +46.8
+               ``apb_paddr``, ``apb_pwdata``
+APB outputs    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out  4 ns    +5,640.1        +58.3
+scan input     ``scan_in``                                       in   446 ps  +148.0          +30.9
+scan output    ``scan_out``                                      out  446 ps  +49.2           +109.5
+resets         ``core_rst_n``, ``apb_rst_n``                     in   446 ps  +73.4, +24.6    not checked
+=============  ================================================  ===  ======  ==============  =============
+
+The worst setup path of the whole block is the first row's, from ``hit0_valid`` to the ready register of
+ingest 0. Inside, the hit data go straight into pin flops and every ready comes from a flop.
+
+In shift mode every port has 1.2 ns of the 4 ns period outside the block, and the block left at least
++2,301.9 ps of setup slack at SS and +24.5 ps of hold slack at FF on the port paths (run eco-vt).
+
+6. Distributor and consumers
+============================
+
+The distributor and the consumers must keep the independence rules of specification section 4.2. Each hit
+stream must advance, across region boundaries too, while the ready of any other stream is low. A
+distributor that waits until all four layers have taken a word before it offers the next deadlocks the
+slice. After a core reset the distributor must start all four layers at the start of one region before the
+enable is written.
+
+Every hit inside a stereo window is paired, in blocks of four slots, so a doublet with Nu u hits and Nv v
+hits gives Nu x Nv quadruplets (specification section 3.4). The time that a doublet takes grows with its
+block pairs as given in specification section 4.3, and a wider window (``STEREO_WINDOW``) takes in more hits.
+While the engines are busy, the ready of layers 1 and 2 stays low until a bank buffer is free, and the ready
+of layers 0 and 3 stays low while the doublet queue is full. The distributor must hold those layers without
+holding the others. The sustained workload of run eco-vt, whose RTL still read at most three hits a window,
+measured 1,408 cycles a region against the budget of 1,536 (``FIGURE region_cycles``).
+
+The consumer of each lane must raise ``track_ready`` without waiting on the output of another lane. A lane
+held not-ready stops every lane once its 16 credits are spent, and every lane resumes without loss when it
+is ready again. Each lane sends the tracks of a region in quadruplet order and then one end-of-region word
+(``track_eor`` = 1). Bits [47:16] of that word hold the lane's track count for the region, 32 bits that
+cannot wrap, and bits [3:0] the region tag (specification section 2.3).
+
+7. Scan
+=======
+
+The flow swaps every flop for its scan twin and stitches 8 chains after placement. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1 and every clock gate passes the clock, and
+in functional mode ``scan_en`` must be 0. The chains of run eco-vt are given in the following table.
+
+=============  ==========================================  ==============
+chains         flops                                       ``scan_out``
+=============  ==========================================  ==============
+0, 1, 3, 4, 6  1,211 each                                  inverted
+2              1,212, the last 52 on ``apb_clk`` behind a  not inverted
+               lockup latch
+5, 7           1,212 each                                  not inverted
+=============  ==========================================  ==============
+
+Every scan flop inverts once, so a chain of odd length gives its input back inverted. The order of every
+chain is written to build/ut_track_finder/scan_chains.txt, which the tester's patterns need.
+``make scan-shift`` shifts a pattern through the final netlist and checks every chain against that list,
+and it passed in run eco-vt. The sign-off compared the netlists with ``scan_en`` = 0 only. Chain 2
+ends on an ``apb_clk`` flop, so the path to ``scan_out[2]`` crosses from ``apb_clk`` in func mode, where
+nothing samples it. The chip times ``scan_out`` in shift mode only.
+
+8. Software
 ===========
 
-After both resets, software writes the windows, the chi-square cut and the 64 kick-table entries while the
-slice is idle, then writes ``CTRL.ENABLE`` = 1. To change the configuration it clears ``ENABLE``, waits for
-``STATUS.IDLE``, writes the new values and sets ``ENABLE`` again. Writes while the slice is busy complete with
-``apb_pslverr`` and have no effect.
+The registers are given in specification section 7, and the latency of an APB access in section 10.5. The
+slice is brought up and reconfigured as follows.
 
-5. Hand-off views
+1. With both clocks running, release ``apb_rst_n`` and ``core_rst_n`` as section 4 requires. ``STATUS``
+   reads 0xFF01 once the slice is idle after both resets.
+2. While the slice is idle, write ``SLOPE_WINDOW``, ``STEREO_WINDOW``, ``CHI2_CUT`` and the 64 entries of
+   ``KICK``. The kick table has no reset, so it must be written after power-up, and it keeps its contents
+   through both resets.
+3. Bring the distributor to the start of one region on all four layers, then write ``CTRL`` with
+   ``ENABLE`` = 1.
+4. To change the configuration, clear ``ENABLE``, wait for ``STATUS.IDLE``, write the new values and set
+   ``ENABLE`` again.
+
+A write to a configuration register or the kick table while the slice is busy completes with
+``apb_pslverr`` and has no effect, and ``CTRL`` can be written at any time. ``OVERFLOW`` stays set until a
+core reset. ``INFO`` gives ``NUM_LANES`` and ``LANES_PER_ENGINE`` of the build.
+
+9. Hand-off views
 =================
 
-The hand-off views are built by ``make views`` from the final database: the GDS, an abstract LEF, the netlist,
-SPEF, the SDC of each mode and Liberty models at SS and FF. Each corner's models are written in a session of
-their own with one corner loaded, from the ``func`` SDC without its driving cell. Timing figures that rest on
-the macros' typical-only views are estimates and carry a 10% derate.
+9.1 Files
+---------
+
+``make views`` writes the views from the final database into build/ut_track_finder/views, in one OpenROAD
+session a corner, and ``make gds`` writes ``final.gds`` in build/ut_track_finder. None is committed, and
+there are no TT views. The files are given in the following table, with how each is read and what it
+leaves out.
+
+==========  =======================================  =========================  ===============================
+view        files                                    read with                  leaves out
+==========  =======================================  =========================  ===============================
+layout      ``final.gds``                            the chip's GDS merge       the layouts of both fakeram
+                                                                                macros, which ship none and
+                                                                                stay empty cells
+abstract    ``views/ut_track_finder.lef``            ``read_lef``, after the    everything inside the outline,
+                                                     technology LEF             which is obstructed on M1 to M9
+timing, SS  ``views/ut_track_finder_ss.lib``,        ``read_liberty -max``,     derates, the SDC's exceptions,
+            ``views/ut_track_finder_ss_min.lib``     then ``-min`` (section     power
+                                                     9.2)
+timing, FF  ``views/ut_track_finder_ff.lib``,        as at SS                   as at SS
+            ``views/ut_track_finder_ff_min.lib``
+netlist     ``views/ut_track_finder.v``              ``read_verilog``, linked   taps, fill and decap cells
+                                                     with the kit's cells and
+                                                     the macros
+parasitics  ``views/ut_track_finder_ss.spef``,       ``read_spef`` at each      TT; the kit has one set of RC
+            ``views/ut_track_finder_ff.spef``        corner, for flat timing    rules, so both files are equal
+                                                                                but for their date
+func SDC    ``views/ut_track_finder.sdc``            ``read_sdc`` on the block  ``set_driving_cell`` of the
+                                                                                inputs
+shift SDC   ``constraints/shift.sdc``                ``read_sdc`` on the block  no view step writes it: it is
+                                                                                the source file, which sources
+                                                                                /opt/signoff/sdc.tcl
+==========  =======================================  =========================  ===============================
+
+The func SDC is written by OpenSTA from constraints/func.sdc without its driving cell. Its port budgets name
+the block's register clock pins as reference pins, so it is read with the block as the current design.
+
+9.2 Liberty pair
+----------------
 
 A Liberty cell holds one clock-to-output arc per output and clock, and the timing model takes it from the
-longest path. Each corner therefore has two Liberty files, which are read as a pair.
+longest path. Each corner therefore has a second file for min analysis, in which the arc of every output
+whose shortest path is faster is shifted by the difference, measured in the session that wrote the model.
+In run eco-vt 161 outputs have such a shift at each corner. The input pins' setup and hold arcs are the same
+in both files. Read alone, the ``-max`` file overstated the hold slack of the outputs by up to 135.4 ps at SS
+and 71.0 ps at FF (``apb_prdata``), and by about 12 ps on the track outputs at FF (run views-readback). The
+supply ports are pg_pins at the corner's nominal voltage.
 
-=================================  =====================  ================================================
-file                               read with              clock-to-output arcs
-=================================  =====================  ================================================
-``ut_track_finder_ss.lib``         ``read_liberty -max``  longest path of each output
-``ut_track_finder_ss_min.lib``     ``read_liberty -min``  shortest path of each output
-``ut_track_finder_ff.lib``         ``read_liberty -max``  longest path of each output
-``ut_track_finder_ff_min.lib``     ``read_liberty -min``  shortest path of each output
-=================================  =====================  ================================================
+9.3 What the models leave out
+-----------------------------
 
-The input pins' setup and hold arcs are the same in both files. Read alone, the ``-max`` file overstates the
-hold slack of the outputs by up to 135.4 ps at SS and 71.0 ps at FF (``apb_prdata``), and by about 12 ps on
-the track outputs at FF (run views-readback). The supply ports are pg_pins at the corner's nominal voltage.
+The timing model leaves out the SDC's derates, 5% on cells and nets and 10% on the macros. At the ports
+these are worth up to 35.6 ps of setup slack and 29.2 ps of hold slack at SS, and 19.3 ps and 15.5 ps at FF
+(run eco-vt). The level above must keep that margin on the block's port paths or derate them itself.
 
-The models carry no derate, because the timing model leaves out the SDC's 5% cell and net derates. At the
-ports these are worth up to 35.6 ps of setup slack and 29.2 ps of hold slack at SS, and 19.3 ps and 15.5 ps at
-FF (run views-readback). The level above must keep that margin on the block's port paths or derate them itself.
+The fakeram macros have a typical view only, which serves every corner. Paths through them inside the block,
+their power and the IR drop are estimates. The models carry no power. The power of the block, 54.2 mW at TT
+in the sustained workload with 35.4 mW of it in the macros (run eco-vt), is a sign-off figure.
 
-The SDC bounds ``core_rst_n`` and ``apb_rst_n`` to their synchronizers by a maximum delay of one period that
-ignores clock latency, with no hold check, and the path from ``apb_clk`` to ``scan_out[2]`` likewise. Liberty
-has no form for these exceptions, so the models' arcs on those three ports are not the block's bounds. The
-level above constrains the reset ports as the block's SDC does, and ``scan_out`` only in shift mode.
+The bounds of section 4 on the reset pins, and the like bound on the path from ``apb_clk`` to
+``scan_out[2]``, are exceptions of the SDC that Liberty has no form for. The models' arcs on those three
+ports are therefore not the block's bounds, and the level above constrains them as the block's SDC does.
+
+9.4 Read-back
+-------------
 
 ``make check-views`` reads the views back. At each corner it times the routed block with the corner's SPEF
 view, and then the LEF and the pair of Liberty files under a one-instance top, both with zero port delays
 under the block's clocks, and compares the setup and hold slack of every port. Pins, directions and the
-outline of the LEF, the Liberty cell and the netlist must match the block's. In run views-readback the
-largest difference over 598 slacks was 0.71 ps at each corner, within the check's 2 ps.
+outline of the LEF, the Liberty cell and the netlist must match the block's. In run eco-vt the largest
+difference over 598 slacks was 0.71 ps at each corner, within the check's 2 ps. The views were read only
+with OpenSTA, the engine that wrote them.

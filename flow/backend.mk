@@ -96,9 +96,13 @@ export ROUTING_ADJUSTMENTS   := M2 0.45 M3 0.35 M4-$(MAX_ROUTING_LAYER) 0.25
 export CONGESTION_ITERATIONS := 100
 export BACKEND_SLEW_MARGIN   := 10
 export BACKEND_CAP_MARGIN    := 10
+# Hold margin of the repair after global route, in ps: the ECO's 20 ps and
+# 3 ps that nine hold paths in ten lost from global to detailed route (run
+# eco-patch). Buffers are cheap here and cost a route in the ECO.
+export GROUTE_HOLD_MARGIN    := 23
 
 groute_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) \
-                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(cts_SETTINGS)
+                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(GROUTE_HOLD_MARGIN) $(cts_SETTINGS)
 
 $(STAMP_DIR)/groute.stamp: $(RESULT_DIR)/cts.odb $(FUNC_SDC) flow/groute.tcl flow/common_be.tcl
 
@@ -114,12 +118,14 @@ groute: $(RESULT_DIR)/groute.odb
 # ============================================================================
 export DROUTE_THREADS ?= 12
 
-droute_SETTINGS = $(SIGNAL_LAYERS) $(DROUTE_THREADS)
+droute_SETTINGS = $(SIGNAL_LAYERS) $(DROUTE_THREADS) $(RCX_RULES)
 
 $(STAMP_DIR)/droute.stamp: $(RESULT_DIR)/groute.odb flow/droute.tcl flow/common_be.tcl
 
 $(RESULT_DIR)/route.odb: $(STAMP_DIR)/droute.stamp
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/droute.log
+
+$(RESULT_DIR)/route.spef: $(RESULT_DIR)/route.odb
 
 droute: $(RESULT_DIR)/route.odb
 
@@ -129,29 +135,47 @@ droute: $(RESULT_DIR)/route.odb
 # ECO
 # ============================================================================
 # Two rounds on the routed database: hold in shift mode, whose paths the
-# func-mode repairs never see, then setup and hold in func, which routes the
-# block again. ECO=0 finishes the routed database as it is.
+# func-mode repairs never see, then setup and hold in func. ECO=0 finishes
+# the routed database as it is. Each round reads the SPEF written with its
+# input database and writes its own beside its output.
 ECO ?= 1
+
+# Route of each round: none leaves the changed nets with guides and no
+# wires, changed routes the nets without wires and keeps every other wire,
+# all removes every signal wire and routes the whole block again
+ECO_SHIFT_ROUTE ?= none
+ECO_FUNC_ROUTE  ?= all
+# Restarts of the changed-net route after DRT-1231 on a kept net
+export ECO_ROUTE_RETRIES := 3
 
 # Hold margin of both rounds, in ps. Rerouting the whole block took the 12 ps
 # of the earlier stages down to 1.3 ps at FF (run route-ports).
 export ECO_HOLD_MARGIN := 20
 
 eco_SETTINGS       = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) \
-                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN)
-eco_shift_SETTINGS = $(eco_SETTINGS)
+                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_FUNC_ROUTE)
+eco_shift_SETTINGS = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) \
+                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_SHIFT_ROUTE)
 
-$(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(SHIFT_SDC) flow/eco.tcl flow/common_be.tcl
+$(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(RESULT_DIR)/route.spef $(SHIFT_SDC) flow/eco.tcl \
+                              flow/common_be.tcl
 
 $(RESULT_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.stamp
-	ECO_NAME=eco_shift ECO_INPUT=$(RESULT_DIR)/route.odb ECO_OUTPUT=$@ ECO_SDC=$(SHIFT_SDC) ECO_CHECKS=hold ECO_ROUTE=0 \
+	ECO_NAME=eco_shift ECO_INPUT=$(RESULT_DIR)/route.odb ECO_SPEF=$(RESULT_DIR)/route.spef ECO_OUTPUT=$@ \
+	  ECO_SDC=$(SHIFT_SDC) ECO_CHECKS=hold ECO_ROUTE=$(ECO_SHIFT_ROUTE) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_shift.log
 
-$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(FUNC_SDC) flow/eco.tcl flow/common_be.tcl
+$(RESULT_DIR)/eco_shift.spef: $(RESULT_DIR)/eco_shift.odb
+
+$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(RESULT_DIR)/eco_shift.spef $(FUNC_SDC) flow/eco.tcl \
+                        flow/common_be.tcl
 
 $(RESULT_DIR)/eco.odb: $(STAMP_DIR)/eco.stamp
-	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_OUTPUT=$@ ECO_SDC=$(FUNC_SDC) ECO_CHECKS='setup hold' ECO_ROUTE=1 \
+	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_SPEF=$(RESULT_DIR)/eco_shift.spef ECO_OUTPUT=$@ \
+	  ECO_SDC=$(FUNC_SDC) ECO_CHECKS='setup hold' ECO_ROUTE=$(ECO_FUNC_ROUTE) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco.log
+
+$(RESULT_DIR)/eco.spef: $(RESULT_DIR)/eco.odb
 
 eco: $(RESULT_DIR)/eco.odb
 
@@ -167,12 +191,10 @@ export VT_SWAP_PASSES := 4
 eco_vt_SETTINGS = $(BACKEND_SETUP_MARGIN) $(BACKEND_HOLD_MARGIN) $(VT_SWAP_PASSES) $(FILL_CELLS) \
                   $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS)
 
-$(RESULT_DIR)/eco_after.spef: $(RESULT_DIR)/eco.odb
-
-$(STAMP_DIR)/eco_vt.stamp: $(RESULT_DIR)/eco.odb $(RESULT_DIR)/eco_after.spef $(FUNC_SDC) flow/eco_vt.tcl flow/common_be.tcl
+$(STAMP_DIR)/eco_vt.stamp: $(RESULT_DIR)/eco.odb $(RESULT_DIR)/eco.spef $(FUNC_SDC) flow/eco_vt.tcl flow/common_be.tcl
 
 $(RESULT_DIR)/eco_vt.odb: $(STAMP_DIR)/eco_vt.stamp
-	ECO_VT_INPUT=$(RESULT_DIR)/eco.odb ECO_VT_SPEF=$(RESULT_DIR)/eco_after.spef ECO_VT_OUTPUT=$@ \
+	ECO_VT_INPUT=$(RESULT_DIR)/eco.odb ECO_VT_SPEF=$(RESULT_DIR)/eco.spef ECO_VT_OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_vt.log
 
 eco_vt: $(RESULT_DIR)/eco_vt.odb
@@ -232,9 +254,15 @@ gds: $(FINAL_GDS)
 # ============================================================================
 # Picture
 # ============================================================================
-$(RESULT_DIR)/final.png: $(FINAL_ODB) flow/picture.tcl
-	PICTURE_ODB=$(FINAL_ODB) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/picture.log
+# Cells by unit, macros and bit-slice registers. Nets with more loads than
+# PICTURE_FANOUT do not carry a unit from one cell to the next.
+export PICTURE_FANOUT := 32
+
+$(RESULT_DIR)/final.png: $(FINAL_ODB) flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_BOXES=$(RESULT_DIR)/picture_boxes.txt \
+	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/picture.log
+	$(PYTHON_EXE) flow/picture.py --boxes $(RESULT_DIR)/picture_boxes.txt --width $(PICTURE_WIDTH) --out $@ \
+	  2>&1 | tee -a $(BACKEND_LOG_DIR)/picture.log
 
 picture: $(RESULT_DIR)/final.png
 

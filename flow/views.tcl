@@ -77,6 +77,9 @@ if {$corner eq $::env(ABSTRACT_CORNER)} {
   }
   write_verilog -remove_cells $physical_only $views/$design.v
   write_sdc -no_timestamp $views/$design.sdc
+
+  # The shift-mode constraints name ports alone, so they go out as written
+  file copy -force $::env(SHIFT_SDC) $views/${design}_shift.sdc
 }
 
 report_worst_slack -max
