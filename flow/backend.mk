@@ -142,7 +142,9 @@ ECO ?= 1
 
 # Route of each round: none leaves the changed nets with guides and no
 # wires, changed routes the nets without wires and keeps every other wire,
-# all removes every signal wire and routes the whole block again
+# all removes every signal wire and routes the whole block again. The func
+# round routes all, because changed left 1,069 markers between new cells and
+# kept wires on the 19bc250 layout (run eco-patch).
 ECO_SHIFT_ROUTE ?= none
 ECO_FUNC_ROUTE  ?= all
 # Restarts of the changed-net route after DRT-1231 on a kept net

@@ -32,12 +32,32 @@ proc read_constraints {{tree_built 1}} {
   source $::env(FUNC_SDC)
 }
 
-# Extracts the routed wires with the kit's rules into a SPEF and reads it at
-# both corners. The kit has one rule set, so both read the same file.
-proc read_extracted {spef} {
+# Extracts the routed wires with the kit's rules into a SPEF. Extraction
+# strips the router's patch wires from the database in memory, so a stage
+# calls it only after its write_db.
+proc write_extracted {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+}
+
+# Extracts as above and reads the SPEF at both corners. The kit has one rule
+# set, so both read the same file.
+proc read_extracted {spef} {
+  write_extracted $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
+# Reads a SPEF at both corners around the constraints. The port budgets
+# count from the register nearest the mean clock arrival, which the SDC
+# picks from the parasitics it finds, so the SPEF comes first. It is read
+# again after the SDC because a load set after it is timed wrongly until
+# then. This is the order of the sign-off's timing.
+proc read_input_parasitics {spef constraints} {
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  uplevel #0 $constraints
   read_spef -corner ss $spef
   read_spef -corner ff $spef
 }

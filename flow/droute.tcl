@@ -37,3 +37,6 @@ foreach line $lines {
 }
 
 write_db $::env(RESULT_DIR)/route.odb
+
+# Parasitics of the routed block for the ECO, after the database is written
+write_extracted $::env(RESULT_DIR)/route.spef

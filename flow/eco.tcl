@@ -6,14 +6,28 @@ source [file dirname [info script]]/common_be.tcl
 # One round for each mode: shift-mode hold first, then setup and hold in func,
 # each from the database the round before it wrote
 set round $::env(ECO_NAME)
+set route $::env(ECO_ROUTE)
+if {$route ni {none changed all}} {
+  error "eco: ECO_ROUTE is '$route', not none, changed or all"
+}
 load_design $::env(ECO_INPUT)
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-read_extracted $::env(RESULT_DIR)/${round}_before.spef
+
+# The input's parasitics come from the SPEF that its own stage wrote after
+# the database. Extraction in this session would strip the router's patch
+# wires from the database that this round writes.
+read_input_parasitics $::env(ECO_SPEF) {
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+}
 
 set block [ord::get_db_block]
 set lines [report_slack before]
 lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" before hold ss [sta::worst_slack -min -scene ss]]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ============================================================================
 # Repair
@@ -23,6 +37,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
+if {$route ne "all"} {
+  global_route -start_incremental
+}
 
 set options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 if {"setup" in $::env(ECO_CHECKS)} {
@@ -48,62 +65,120 @@ foreach inst $locked {
 }
 check_placement
 
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
+    lappend changed $inst
   }
 }
-lappend lines [format "%-10s %d cells added, resized or moved" $round $changed]
+lappend lines [format "%-10s %d cells added, resized or moved" $round [llength $changed]]
+
+# Nets on a changed cell lose their wires, and the incremental global route
+# gives them guides
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+if {$route ne "all"} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/reports/${round}_congestion.rpt
+}
+lappend lines [format "%-10s %d nets on changed cells, %d wires removed" $round [dict size $touched] $removed]
 
 # ============================================================================
 # Route
 # ============================================================================
-# In a new session detailed route starts again from the guides of every net
-# and took the routed wires for obstacles (1.5 million markers at 90% of its
-# first pass), so the routing round removes every signal wire and routes the
-# whole block again. The round before it leaves its changes unrouted.
 set violations "not routed"
-if {$::env(ECO_ROUTE)} {
+set_thread_count $::env(DROUTE_THREADS)
+
+# Changed nets only. The router keeps every net that still has wires through
+# its first three passes, and may rip one up in later passes to clear a
+# marker. Pin access was never computed for such a net, so the router can
+# stop on DRT-1231, whose pin only the log names. That net's wires are then
+# removed and the route starts again.
+if {$route eq "changed"} {
+  set route_log $::env(RESULT_DIR)/reports/${round}_droute.log
+  set retries 0
+  while {[catch {tee -file $route_log [list detailed_route -output_drc $::env(RESULT_DIR)/reports/${round}_drc.rpt \
+                                         -verbose 1]} message]} {
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error $message
+    }
+    if {[incr retries] > $::env(ECO_ROUTE_RETRIES)} {
+      error "eco: detailed route stopped on DRT-1231 more than $::env(ECO_ROUTE_RETRIES) times"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 $slash-1]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, which is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name $slash+1 end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose net has no wires to remove"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend lines [format "%-10s DRT-1231 on %s, wires of %s removed" $round $pin_name [$net getName]]
+  }
+  set violations [drt::detailed_route_num_drvs]
+}
+
+# Whole block. In a new session the router would start again from the guides
+# of every net and take the routed wires for obstacles, so every signal wire
+# is removed first.
+if {$route eq "all"} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
+  set_thread_count $::env(THREADS)
   pin_access
   global_route \
     -congestion_iterations $::env(CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(RESULT_DIR)/reports/${round}_congestion.rpt
-
   set_thread_count $::env(DROUTE_THREADS)
   detailed_route \
     -output_drc $::env(RESULT_DIR)/reports/${round}_drc.rpt \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set_thread_count $::env(THREADS)
+}
+set_thread_count $::env(THREADS)
 
+if {$route ne "none"} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
 }
 
+# The database is written before extraction, which strips the patch wires
 write_db $::env(ECO_OUTPUT)
 
 # ============================================================================
 # Reports
 # ============================================================================
 # An unrouted round is timed on the parasitics it read, and its new nets on
-# none
-if {$::env(ECO_ROUTE)} {
-  read_extracted $::env(RESULT_DIR)/${round}_after.spef
+# none. Its SPEF serves the next round.
+if {$route eq "none"} {
+  write_extracted [file rootname $::env(ECO_OUTPUT)].spef
+} else {
+  read_extracted [file rootname $::env(ECO_OUTPUT)].spef
 }
 lappend lines {*}[report_slack after]
 lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" after hold ss [sta::worst_slack -min -scene ss]]

@@ -4,12 +4,12 @@
 source [file dirname [info script]]/common_be.tcl
 
 load_design $::env(ECO_VT_INPUT)
-read_constraints
 
 # The ECO round's extraction of this database. Extracting here would drop
 # the router's patch wires from the database written below.
-read_spef -corner ss $::env(ECO_VT_SPEF)
-read_spef -corner ff $::env(ECO_VT_SPEF)
+read_input_parasitics $::env(ECO_VT_SPEF) {
+  read_constraints
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,6 +4,11 @@
 source [file dirname [info script]]/common_be.tcl
 
 load_design $::env(RESULT_DIR)/cts.odb
+
+# The SDC picks the port budgets' reference register from the parasitics it
+# finds, and global route takes its clock nets from the SDC's clocks. The
+# placement estimate is therefore set before the SDC is read.
+estimate_parasitics -placement
 read_constraints
 
 set reports $::env(RESULT_DIR)/reports
@@ -38,7 +43,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

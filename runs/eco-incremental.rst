@@ -98,3 +98,42 @@ reported its progress over the whole die, as the full route's passes do.
   time.
 - The shift round's repair matched that of route-margin (1,057 cells, hold +20.01 ps at FF before routing).
 - The scripts of these runs were not kept. flow/eco.tcl is as it was before them.
+
+6. Fifth attempt
+================
+
+Run eco-patch repeated the func round with the patch wires intact and the ECO recipe of the sign-off notes.
+The shift round of the changed flow/eco.tcl wrote eco_shift.odb before extracting (101,016 patch rectangles
+kept) and its SPEF after it, and gave the 2,050 nets that it changed guides from an incremental global route.
+The func round read that SPEF, ran ``global_route -start_incremental`` before the repair, legalized with the
+unchanged cells locked, removed the wires of the nets on changed cells and ran
+``global_route -end_incremental`` and ``detailed_route`` on 8 threads (``ECO_ROUTE=changed``).
+
+The first run stopped in its third pass with ``[ERROR DRT-1231] Pin g_lane\[0\].u_lane.pipe3_y_q\[24\]$_DFF_P_/D
+does not have access point``, the pin of the fourth attempt. The Tcl error carries only ``DRT-1231``, so the
+round now reads the pin from a copy of the router's log (``tee``). A second run removed that net's wires
+ahead of the route. It stopped once more on ``pipe3_y_q[18]/D``, removed that net's wires in the same session
+and routed again. The following table gives what the router printed.
+
+==============================================  ====================  ====================
+item                                            first run             second run
+==============================================  ====================  ====================
+cells added, resized or moved                   not reported          1,565
+nets on changed cells, wires removed            not reported          3,093 and 1,513
+pin access                                      19 min 48 s           not timed
+track assignment, vertical and horizontal       275,102 and 198,330   as the first run
+markers after the first and second pass         3,767 and 1,097       3,773 and 1,097
+DRT-1231                                        third pass, [24]/D    ``pipe3_y_q[18]/D``
+markers after the restart                       not reached           4,839, 2,159, 1,089
+markers at the end of pass 65                   not reached           1,069
+round run time                                  stopped               4,650 s
+==============================================  ====================  ====================
+
+After the restart the router ran its remaining passes in no time and left 1,069 markers: metal spacing on
+M1 (320) and M2 (461) and shorts on M2 (145), where the new cells sit under the wires of nets that were kept.
+The router does not rip up those nets, and they were never given to it. Timing after the round was
++16.85 ps of setup at SS and +17.96 ps of hold at FF on the extracted layout, but the layout is not clean, so
+the func round keeps the full route (``ECO_FUNC_ROUTE = all``). The changed-net route would need the wires of
+every net that crosses a new cell's footprint on M1 and M2 removed as well; that was not tried. The round took
+as long as the full route, since each pass covers the whole die.
+
