@@ -129,8 +129,9 @@ slice. After a core reset the distributor must start all four layers at the star
 enable is written.
 
 Every hit inside a stereo window is paired, in blocks of four slots, so a doublet with Nu u hits and Nv v
-hits gives Nu x Nv quadruplets (specification section 3.4). The time that a doublet takes grows with its
-block pairs as given in specification section 4.3, and a wider window (``STEREO_WINDOW``) takes in more hits.
+hits gives Nu x Nv quadruplets (specification section 3.4). A doublet with P block pairs holds its engine's
+issue for about Nu x Nv + 13 (P - 1) cycles (specification section 4.3), so two windows of 256 hits each
+take about 120,000 cycles, and a wider window (``STEREO_WINDOW``) takes in more hits.
 While the engines are busy, the ready of layers 1 and 2 stays low until a bank buffer is free, and the ready
 of layers 0 and 3 stays low while the doublet queue is full. The distributor must hold those layers without
 holding the others. The sustained workload of run eco-vt, whose RTL still read at most three hits a window,

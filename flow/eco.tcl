@@ -43,6 +43,10 @@ if {$route ne "all"} {
 
 set options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 if {"setup" in $::env(ECO_CHECKS)} {
+  # Global route's estimate left one 26-sink net of 50 um at 0.376 ns of slew
+  # once extracted, over the 0.32 ns limit, so slew and capacitance are
+  # repaired again on the routed wires
+  repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
 }
 if {"hold" in $::env(ECO_CHECKS)} {

@@ -142,3 +142,23 @@ or macros. A dash marks a figure that the stage does not give.
      - 0
      - 61,520
      - eco-vt.rst
+   * - eco-patch
+     - 9de1412
+     - global route at 23 ps hold margin and the changed-net ECO route, on the databases of 19bc250
+     - +7.31
+     - 0
+     - +13.45 (FF)
+     - none
+     - 1,069 after the changed-net route
+     - \-
+     - eco-patch.rst
+   * - window-cap-place
+     - 33c9609
+     - global route of the RTL that pairs every window hit
+     - +1.29
+     - 0
+     - +12.01 (FF)
+     - none
+     - \-
+     - \-
+     - window-cap-place.rst
