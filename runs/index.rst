@@ -162,3 +162,13 @@ or macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - window-cap-place.rst
+   * - window-cap-build
+     - 9de1412
+     - make signoff from a clean checkout; SIGNOFF FAIL on slew at one net and on the record
+     - +19.6
+     - 0
+     - +12.4 (FF)
+     - none
+     - 0
+     - 70,534
+     - window-cap-build.rst

@@ -82,16 +82,21 @@ flat.
 Open:
 
 - Every hit inside a stereo window is now paired, in blocks of four (specification sections 2.3, 3.4 and
-  4.3), and a lane's track count is 32 bits wide in bits [47:16] of the end-of-region word. The RTL and the
-  bench of the change are in (commit 33c9609): the bench passes its twelve runs, including 256 x 256
-  windows, with `FIGURE region_cycles 1408`. Commit 19bc250, and so every figure in the tables above, still
-  pairs at most three hits of a window. The rebuild and the full sign-off of the change are open, and
-  doc/release.rst holds the notes of version 1.0, which follows from that sign-off.
-- The worst setup path at SS is the input path of ingest 0's ready register, whose cells are LVT already.
-  The stage's own timing reads it 4.7 ps higher than the sign-off, which was not looked into.
-- The ECO's func round routes the whole block again, because detailed route in a new session did not route
-  only the changed nets. Read from a SPEF, incremental route kept the wires clean (1,099 markers after two
-  passes), but the third pass stopped with DRT-1231 on an untouched net (runs/eco-incremental.rst).
+  4.3), and a lane's track count is 32 bits wide in bits [47:16] of the end-of-region word. The bench passes
+  its twelve runs, including 256 x 256 windows, with `FIGURE region_cycles 1408`. `make signoff` on a clean
+  checkout of commit 9de1412 (run window-cap-build, 149 minutes) passed every own check and every sign-off
+  check but two: `electrical`, with 14 pins of one net at up to 0.376 ns of slew against 0.32 ns, and
+  `record`, whose figures were those of the three-hit design. Commit c84f799 repairs slew in the ECO's func
+  round. The sign-off of the repaired build is open, so
+  the block is not signed off at this commit, and every figure in the tables above is still that of run
+  eco-vt (commit 19bc250, three hits a window).
+- The stage timing read ingest 0's ready path 4.7 ps higher than the sign-off because the stages sourced the
+  SDC before the SPEF, so the port budgets' reference register was picked without wires. The stages now read
+  them in the sign-off's order, and 1.9 ps remain, on the safe side (run eco-patch).
+- The ECO's func round routes the whole block again. With the hold margin now held before detailed route
+  (23 ps), the ECO rounds changed 101 and 96 cells (run window-cap-build). Routing only the changed nets, with
+  DRT-1231 retried, left 1,069 markers where new cells sit under kept wires (runs/eco-incremental.rst
+  section 6).
 - The macro timing views are typical only, so paths through the macros, their power and the IR drop are
   estimates.
 - Three mutants of the draw survive, and no legal stimulus shows them. A bank clock gate's reset term,
