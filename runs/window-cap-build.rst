@@ -52,5 +52,5 @@ chains of 1,375 or 1,376 flops shift correctly through the final netlist.
 
 - The func round still routes the whole block (``ECO_FUNC_ROUTE = all``). The changed-net route was not
   tried on this build.
-- The record is written again from this build's layout in a run of its own (``--record``), because the
+- The record was written again from this build's layout in a run of its own (``--record``), because the
   fix changes only a few cells and the figures stay within 2%.

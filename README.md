@@ -87,9 +87,9 @@ Open:
   checkout of commit 9de1412 (run window-cap-build, 149 minutes) passed every own check and every sign-off
   check but two: `electrical`, with 14 pins of one net at up to 0.376 ns of slew against 0.32 ns, and
   `record`, whose figures were those of the three-hit design. Commit c84f799 repairs slew in the ECO's func
-  round. The sign-off of the repaired build is open, so
-  the block is not signed off at this commit, and every figure in the tables above is still that of run
-  eco-vt (commit 19bc250, three hits a window).
+  round, and runs/signoff.csv now holds the figures of run window-cap-build (`--record`). The sign-off of the
+  repaired build is open, so the block is not signed off at this commit, and every figure in the tables
+  above is still that of run eco-vt (commit 19bc250, three hits a window).
 - The stage timing read ingest 0's ready path 4.7 ps higher than the sign-off because the stages sourced the
   SDC before the SPEF, so the port budgets' reference register was picked without wires. The stages now read
   them in the sign-off's order, and 1.9 ps remain, on the safe side (run eco-patch).
