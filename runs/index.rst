@@ -172,3 +172,13 @@ or macros. A dash marks a figure that the stage does not give.
      - 0
      - 70,534
      - window-cap-build.rst
+   * - window-cap-signoff
+     - 90b8c8e
+     - make signoff from the ECO rounds on (earlier stages of window-cap-build); SIGNOFF PASS
+     - +19.5
+     - 0
+     - +13.9 (FF)
+     - none
+     - 0
+     - 70,536
+     - window-cap-signoff.rst
