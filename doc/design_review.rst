@@ -5,10 +5,12 @@ UT track finder slice: design review
 1. Findings
 ===========
 
-The plan was reviewed on the requirements and the plan alone, by working concrete cases through it. Each
-finding below gives the failing case, its severity, the fix now in the specification and the design, and the
-bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``), and flow runs by
-their record under runs/.
+The plan of the slice was reviewed on the requirements and the plan alone, by working concrete cases
+through it. Its findings are given in the following table, each with the failing case, its severity, the fix
+now in the specification and the design, and the test or run that closes it. Bench runs are named by their
+plusargs (``test=NAME``) and flow runs by their record under runs/. Every bench run named in this document
+passed in the sign-off of run window-cap-signoff, and so did every flow check named here without a run of
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +20,7 @@ their record under runs/.
      - failing case
      - severity
      - fix
-     - covered by
+     - closed by
    * - R1
      - A region with zero or one doublet gives engine 1 no window read, so the buffer is never released and
        the slice hangs two regions later.
@@ -52,18 +54,18 @@ their record under runs/.
        quadruplets per cycle.
      - serious
      - 16 entries, and the specification states the built round trip.
-     - ``test=workload`` (``FIGURE region_cycles``)
+     - ``test=workload`` (``FIGURE region_cycles``, specification 10.3)
    * - R6
      - Two 42 um macro rows on the same x range leave 14 um for east-west routing.
      - serious
      - The two bank clusters share no x range, halos of 4 um or less.
-     - placement run record and ``scripts/check_floorplan.tcl`` in CI
+     - ``make check-floorplan``, run window-cap-place
    * - R7
      - One register per row cannot hold a 140-bit lane stage in a 90-row band.
      - serious
      - A stage of w bits takes ceil(w / rows) sub-columns, row = bit mod rows. Product arrays are not
        registered.
-     - bit-slice placement stage and its report
+     - bit-slice report on the final database (``make check-bitslice``)
    * - R8
      - Alternating issue from two contexts interleaves doublets on a lane and can put region n+1 ahead of
        region n's end-of-region word.
@@ -83,33 +85,34 @@ their record under runs/.
    * - R11
      - A window with four hits pairs only three of them.
      - minor
-     - Not fixed. The cap is stated in the specification (section 9) and the model.
-     - ``test=limits`` (a window with four hits)
+     - Fixed after RTL freeze with S1 (section 2). Every window hit is paired (specification 3.4).
+     - ``test=limits`` (a window of four hits), ``test=dense``
    * - R12
      - A register group behind a closed clock gate never takes its reset.
      - minor
      - Every gate enable is ORed with the synchronized reset.
-     - gate-level simulation from random starts, four-state reset simulation
+     - sign-off ``gatesim``, four-state reset simulation (``make reset-sim-final``)
    * - R13
      - A chain stitched by placement may end on a synchronizer's first stage.
      - minor
      - Synchronizer stages stay adjacent and never end a chain.
-     - scan shift simulation, crossings check
+     - scan shift simulation (``make scan-shift``), sign-off ``crossings``
    * - R14
      - M6 and M8 are both horizontal, so the grid has no way from M8 down to M6.
      - minor
      - M7 straps between them.
-     - static IR drop in sign-off
+     - sign-off ``grid`` and ``ir``
    * - R15
      - The pin-side text contradicted the port table.
      - minor
      - Only the north edge is free of pins.
-     - ``scripts/check_floorplan.tcl`` in CI
+     - ``make check-floorplan``, run window-cap-place
 
 2. Second review
 ================
 
-A second reading of the plan and the requirements raised the cases below. Each is entered with the outcome.
+A second reading of the plan and the requirements raised the cases given in the following table, each with
+its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +122,7 @@ A second reading of the plan and the requirements raised the cases below. Each i
      - failing case
      - severity
      - fix
-     - covered by
+     - closed by
    * - S1
      - A u window with four hits, where the true track uses the fourth, loses the track, although the
        requirements ask for every u-v pairing.
@@ -127,7 +130,7 @@ A second reading of the plan and the requirements raised the cases below. Each i
      - Fixed after RTL freeze. Every window hit is read in blocks of four and every pairing is issued, in
        block pairs (specification 3.4), at the cost given in specification 4.3. Section 3 below holds the
        review of that change.
-     - ``test=dense``, ``test=limits`` (four- and five-hit windows)
+     - ``test=limits`` (a window of four hits), ``test=dense`` (windows of 4 to 256 hits)
    * - S2
      - After a core reset alone the four layers restart mid-region and stay one region apart for ever,
        with no error flagged.
@@ -148,7 +151,7 @@ A second reading of the plan and the requirements raised the cases below. Each i
      - serious
      - Interface rule: every hit stream must advance while any other stream's ready is low
        (specification 4.2).
-     - all bench runs drive the layers independently
+     - every bench run, each of which drives the layers independently
    * - S5
      - An APB reset in mid-traffic resets the windows and the cut under regions still in flight.
      - serious
@@ -161,7 +164,7 @@ A second reading of the plan and the requirements raised the cases below. Each i
 The change that pairs every window hit was reviewed before its RTL on the requirements and the changed
 specification alone, by working cases through the text. Cases C1 to C3 and M1 to M3 came from a reading of
 the plan change and the gather RTL as it stood, and cases V1 to V10 from the review of the specification.
-Each is entered with its outcome and the bench run or flow run that covers it.
+They are given in the following table, each with its outcome and the test or run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +174,7 @@ Each is entered with its outcome and the bench run or flow run that covers it.
      - failing case
      - severity
      - fix
-     - covered by
+     - closed by
    * - C1
      - The first window hit is missing or stale at the list limits. With n = 256, pos(i) = 8i - 1024 and
        the window [1012, 1020], every probe compares less and slot 255 (1016, inside) is never probed.
@@ -188,7 +191,7 @@ Each is entered with its outcome and the bench run or flow run that covers it.
      - Slots are 9-bit numbers compared with n, and a slot at or past n is never a hit, so a block of
        them ends the list. A block pair always takes a fixed number of reads.
      - ``test=dense`` (full lists of 256 hits, stale slots); four-state reset simulation
-       (``make reset-sim``)
+       (``make reset-sim-final``)
    * - C3
      - The lane's 16-bit track count wraps: with ``CHI2_CUT`` = 4095 and one doublet of 256 x 256
        pairings, a lane emits 65,536 tracks and reports 0.
@@ -209,7 +212,7 @@ Each is entered with its outcome and the bench run or flow run that covers it.
      - Block reads take a fixed number of steps, and a block pair's end is registered, so the compare
        still steers only the address mux. A doublet with a further block pair leaves the search ring and
        parks, and the free slot is taken from registers.
-     - run window-cap-place (bank address paths above +28 ps at global route)
+     - run window-cap-place (search paths into the bank address pins at global route)
    * - M3
      - The end-of-region token must follow the engine's last quadruplet, not its last block read.
      - minor
@@ -226,12 +229,12 @@ Each is entered with its outcome and the bench run or flow run that covers it.
        1,536 cycles with no margin.
      - serious
      - The last greater-or-equal probe holds slot r, so three reads complete block 0 (specification 4.3).
-     - ``test=workload`` (``FIGURE region_cycles 1408``)
+     - ``test=workload`` (``FIGURE region_cycles``, specification 10.3)
    * - V3
      - Section 4.3 gave no cost for a dense window.
      - minor
      - T = Nu x Nv + 13 (P - 1) cycles of issue per doublet (specification 4.3).
-     - ``test=dense`` (``DENSE_CYCLES`` within 8% of T)
+     - ``test=dense`` (``DENSE_CYCLES`` against T, specification 10.3)
    * - V4
      - Sections 4.1 and 10.2 quoted a load of 9 quadruplets per 11 cycles.
      - minor
@@ -251,7 +254,7 @@ Each is entered with its outcome and the bench run or flow run that covers it.
      - The formula for P gives 2 for Nu = 4 and Nv = 0, where the rules give 1.
      - minor
      - P = 1 when either window is empty.
-     - model self-test (Nu and Nv from 0 to 20 and up to 256)
+     - model self-test (``python3 model/ut_model.py --selftest``, Nu and Nv from 0 to 20 and up to 256)
    * - V8
      - The text could be read as pairing unsorted input in full.
      - minor
@@ -262,9 +265,9 @@ Each is entered with its outcome and the bench run or flow run that covers it.
      - Block indices reused the names of the doublet number and the search bit.
      - editorial
      - Blocks are now i (u) and j (v).
-     - \-
+     - no test, text only
    * - V10
      - The end-of-region word had no layout table.
      - editorial
      - Table added in specification 2.3.
-     - \-
+     - no test, text only

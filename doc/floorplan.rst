@@ -1,5 +1,5 @@
 ===============================================
-Floorplan of the track finder slice
+UT track finder slice: floorplan
 ===============================================
 
 1. Outline
@@ -27,10 +27,16 @@ core                            196.56 x 97.20    360 rows of 3,640 sites
 utilization                     53.84%            (cells + macros) / core
 ==============================  ================  ============================================
 
-The outline was derived again from every netlist until RTL freeze. It is now fixed by ``DIE_HEIGHT`` =
-99.36 in flow/physical.mk, and an empty value derives it again. The netlist with two lanes per engine
-(74,038 cells) gave a die of 223.56 x 111.78 um by the same rule. The scan swap adds 0.073 um2 to each flop
-(707 um2 on 9,691 flops), and taps, repair and the clock tree come on top of the 54%.
+The outline was derived again from every netlist until RTL freeze. It is now fixed by ``DIE_HEIGHT`` in
+flow/physical.mk at the die height of the table, and an empty value derives it again. The netlist with two
+lanes per engine gave a die of 223.56 x 111.78 um by the same rule (run place-lpe2). The scan swap adds
+0.073 um2 to each flop (707 um2 on the 9,691 flops of run place-lpe1), and taps, repair and the clock tree
+come on top of the 54%.
+
+The netlist that pairs every window hit (commit 33c9609 on) keeps the frozen outline. Its synthesized cells
+and macros fill 58.37% of the core in the floorplan report of run window-cap-build, whose stages up to
+detailed route run window-cap-signoff kept. The floorplan check allows this because the outline is frozen
+(section 8).
 
 2. Macro places
 ===============
@@ -43,8 +49,11 @@ of the core crosses more than 42 um of macros, which is 43% of the core height.
 A bank cluster holds the four banks of one engine as two pairs, the u banks and then the v banks. In each
 pair the buffer-0 bank is mirrored (MY) and the buffer-1 bank is upright (R0), so that both pin edges face
 an 8 um channel between them. The channel leaves 4 um of rows inside the halos for the buffer read mux
-and the search registers. The two pairs stand back to back, where the banks have no pins. The places are derived in the following table, with x
-measured from the die's west edge.
+and the search registers. The two pairs stand back to back, where the banks have no pins.
+
+flow/floorplan.tcl computes every macro place from the settings of flow/physical.mk and the macros' LEF
+sizes, so the places are design values and not run figures. They are derived in the following table, with
+x measured from the die's west edge and y from its south edge.
 
 =====================  ====================================================  ===========
 place                  rule                                                  value (um)
@@ -56,11 +65,12 @@ clock channel          between the south cluster and the queue               8.0
 queue west             south cluster east + clock channel                    73.548
 queue channel          east of the queue's pins, toward the north cluster    6.0
 north cluster west     queue east + queue channel                            87.912
-queue south            core centre - 33.6 / 2, on the row grid               32.976
+queue south            core centre - 33.6 / 2, on the row grid               32.94
 =====================  ====================================================  ===========
 
-Pins snap the macros to the M4 tracks (0.048 um), which moves them by up to one track. The placed macros
-are given in the following table.
+Pins snap the macros to the M4 tracks (0.048 um), which moves them by up to one track in y. The placed
+macros are given in the following table, from the floorplan report of run window-cap-build. The final
+database of run window-cap-signoff holds them at the same places.
 
 ========================================  ======  =========  =========
 instance                                  orient  x (um)     y (um)
@@ -77,9 +87,9 @@ g_engine[0].u_engine.u_bank_v1.u_ram      R0      128.992    56.256
 ========================================  ======  =========  =========
 
 Engine 1 and its lanes take the south half, engine 0 and its lanes the north half. The south cluster ends
-at 65.5 um, west of the core centre (99.4 um), and the north cluster ends at 137.4 um. In the placed
-design the former and the predictor stand north of the south cluster, and the kick table, the
-configuration block and the APB slave south of the queue and the north cluster, near the APB pins.
+at 65.5 um, west of the core centre (99.36 um), and the north cluster ends at 137.4 um. In the final layout
+of run window-cap-signoff (the picture in README.md) the former and the predictor stand north of the south
+cluster, and the configuration logic south of the north cluster, above the APB pins.
 
 Every macro has a halo of 2 um. Rows inside a halo are cut, so that no standard cell is placed there.
 
@@ -87,7 +97,7 @@ Every macro has a halo of 2 um. Rows inside a halo are cut, so that no standard 
 =======
 
 Signal pins sit on M4 on the west and east edges and on M5 on the south edge. The north edge has no pins.
-The pin groups are given in the following table.
+flow/floorplan.tcl places every pin by the rules of the following table, which gives the pin groups.
 
 ========  ==================================================  ======================================
 edge      ports                                               place
@@ -102,12 +112,13 @@ south     ``apb_*``, then ``scan_en``, ``scan_in``,           from the queue's e
 
 The clock pins stand in the channel between the south cluster and the queue, so that no macro lies in front
 of them and the tree can start north through the channel. Pins in a group are 0.384 um (8 tracks) apart.
+The spans that these rules give are listed in doc/integration.rst section 2.
 
 4. Power grid
 =============
 
-The grid is one mesh from the M1 rails to the M9 pins. M6 and M8 both run east-west, so vertical M7 straps
-join them. The layers are given in the following table.
+The grid is one mesh from the M1 rails to the M9 pins, built by flow/pdn.tcl. M6 and M8 both run east-west,
+so vertical M7 straps join them. The layers are given in the following table, in um.
 
 =====  ==========  =========  =========  =========  ==========================================
 layer  direction   width      spacing    pitch      role
@@ -124,14 +135,15 @@ M9     vertical    1.6        1.6        21.6       mesh and the block's supply 
 The default via arrays above M6 break the deck's cut spacing. The M6 to M7 vias therefore use a cut pitch
 of 0.078 um and the M8 to M9 vias one of 0.114 um. The macros' supply pins are M4 bars across their width.
 A macro grid puts M5 straps (0.12 um, pitch 2.7 um) over every macro, which take every bar and reach the
-core grid's M6. check_power_grid finds every shape of VDD and VSS connected.
+core grid's M6. In run window-cap-build check_power_grid found every shape of VDD and VSS connected.
 
 5. Rows and taps
 ================
 
 The tap cell (TAPCELL_ASAP7_75t_R) is also the end cap, so every row piece beside a macro, in a channel or
-behind the ingest band begins and ends on a tap. Taps stand in a checkerboard at 25 um. The farthest point
-of any row is then 24.9 um from a tap in its own row, within the kit's 30 um.
+behind the ingest band begins and ends on a tap. Taps stand in a checkerboard at 25 um. In the final
+database of run window-cap-signoff the farthest point of any row is 24.9 um from a tap in its own row,
+within the kit's 30 um.
 
 6. Bit-slice columns
 ====================
@@ -147,8 +159,10 @@ The gather registers form stage 0, and the pipeline stages follow from west to e
 fields of a stage are stacked in name order, words first and single bits last. Stage bit b goes to row
 b mod 180 of the band and to sub-column b / 180, so a stage of w bits takes ceil(w / 180) sub-columns. A
 field's width is its highest bit plus one, so bits that synthesis removed leave empty rows. Sub-columns are
-one flop width plus two sites apart. The stages of lane 0 are given in the following table, with the
-flops that each stage holds.
+one flop width plus two sites apart. flow/bitslice.tcl derives every column from these rules and the
+netlist's register names, so the columns are design values for a given netlist. The stages of lane 0 are
+given in the following table, with the flops that each stage holds, as the bit-slice stage reported them in
+run window-cap-build.
 
 =====  ======================================================  ====  =====  ===========  ========
 stage  fields (width)                                          bits  flops  sub-columns  x (um)
@@ -164,8 +178,7 @@ stage  fields (width)                                          bits  flops  sub-
 6      chi2 (12), tag (4), tx, x, y (16), eor, pass, valid     67    67     1            184.180
 =====  ======================================================  ====  =====  ===========  ========
 
-The two lanes hold 1,842 such registers. Lane 1 has the same stages, spread over its longer band from
-99.36 um to 184.18 um.
+Lane 1 has the same stages and flops, spread over its longer band up to 184.18 um.
 
 flow/bitslice.tcl prints the table for every lane with the first row of each field and the stage's x, and
 writes each register's assigned sub-column, row and place to build/ut_track_finder/bitslice_assigned.csv
@@ -175,16 +188,16 @@ for the post-route comparison.
 ============
 
 Global placement is timing- and routability-driven with a target density of 0.66, which leaves room over
-the movable cells' share of the free area. Synthesis buffers are removed first and every tie
-load gets its own tie cell. The placer's one timing-driven pass runs at 30% overflow, where it repairs the
+the movable cells' share of the free area. Synthesis buffers are removed first and every tie load gets its
+own tie cell. The placer's one timing-driven pass runs at 30% overflow, where it repairs the
 design and rebuffers the nets that it finds slow. Repair then runs at SS with constraints/func.sdc, the
 RVT and LVT views and the macros' typical views, with placement parasitics from the kit's wire model.
 scan_en is freed from its case analysis for the design repair only, so that its tree is buffered, and its
 paths are left to the shift mode. Detailed placement follows.
 
 The shift inputs of the scan flops hang on one tie net (``scan_si_tie``), which is kept out of every
-repair until the chains are stitched after placement. The timing report counts its 9,691 slew violations
-apart.
+repair until the chains are stitched after placement. The timing report counts the slew violations on that
+net apart (9,691 in run place-lpe1).
 
 The results of ``make report check-floorplan`` on the frozen netlist (run place-lpe1) are given in the
 following table.
@@ -199,23 +212,26 @@ worst setup slack at SS       +1.1 ps (ideal clocks), on the predictor's u windo
 worst hold slack, ideal       -4.6 ps (a hit data pin to its pin register, repaired after the tree)
 ============================  ===========================================================
 
-The run with two lanes per engine (place-lpe2) missed setup by 30.0 ps from the ``hit0_eor`` pin through
-seven gates to the ready register of ingest 0. The ingest's ready terms were restructured, and run
-place-lpe1 met setup. The picture is written to build/ut_track_finder/placed.png, with the lane registers
-and the gather registers highlighted.
+The run with two lanes per engine (place-lpe2) missed setup from the ``hit0_eor`` pin through seven gates to
+the ready register of ingest 0. The ingest's ready terms were restructured, and run place-lpe1 met setup.
+The netlist that pairs every window hit placed at 63.8% of the core (run window-cap-place). The picture
+is written to build/ut_track_finder/placed.png, with the lane registers and the gather registers
+highlighted.
 
 8. Checks
 =========
 
 scripts/check_floorplan.tcl (``make check-floorplan``) reads the placed database and the settings in
-flow/physical.mk, and fails unless the rules below hold.
+flow/physical.mk, and fails unless the rules of the following table hold.
 
 =====================  ==========================================================================
 check                  rule
 =====================  ==========================================================================
-utilization            synthesized cells and macros within 54 +- 3% of the core, placed ones at
+utilization            synthesized cells and macros within 54 +- 3% of the core while the outline
+                       is derived, and at most 70% once ``DIE_HEIGHT`` fixes it, placed ones at
                        most 70%
-outline                die exactly 2:1, die and core on the row and site grid
+outline                die exactly 2:1, die and core on the row and site grid, die height equal
+                       to ``DIE_HEIGHT`` when it is set
 halos                  2 um on every macro (at most 4), no row and no cell inside one
 orientation            pins of each bank pair face their 8 um channel, the queue's face east
 edges                  banks flush with their edge, no x range with macros on both edges, no
@@ -236,41 +252,47 @@ built and are hung afterwards from the net above the leaf nearest their clock pi
 or a BUFx16f, so that they are clocked with the registers. Nets of the tree that drive only tree buffers
 take the ``clock_trunk`` rule, which doubles the spacing on every layer.
 
-In shift mode one tester clock drives both clock pins. The APB tree holds a few hundred registers and
-arrives about 250 ps before the core tree, which put the APB registers outside the port-skew window of
-shift mode and made the APB-to-configuration data paths miss hold by the same amount (run route-ndr).
-Buffers are therefore placed between the ``apb_clk`` pin and the APB root until the APB tree's mean arrival
-at SS reaches the core tree's. The following table gives the figures of run route-ports at the clock-tree
-stage.
+In shift mode one tester clock drives both clock pins. The APB tree is small (52 registers in run
+window-cap-signoff) and arrives about 250 ps before the core tree, which put the APB registers outside the
+port-skew window of shift mode and made the APB-to-configuration data paths miss hold by the same amount
+(run route-ndr). Buffers are therefore placed between the ``apb_clk`` pin and the APB root until the APB
+tree's mean arrival at SS reaches the core tree's. The following table gives the figures of the clock-tree
+stage of run window-cap-build, from its log, which run window-cap-signoff kept.
 
 ============================  ===========================================================
 item                          value
 ============================  ===========================================================
-core_clk mean arrival, SS     327.3 ps
-apb_clk mean arrival, SS      76.6 ps with no delay, 338.4 ps behind 11 BUFx4 buffers
+core_clk mean arrival, SS     331.4 ps
+apb_clk mean arrival, SS      75.3 ps with no delay, 337.2 ps behind 11 BUFx4 buffers
 port buffers                  326, one BUFx4 beside every pin except the two clocks
-useful skew                   one clock buffer ahead of the ready registers of ingest 0 and 3
+useful skew                   none needed
 repair margins                30 ps setup and 12 ps hold, from the clock tree on
 ============================  ===========================================================
 
 Every port except the clocks meets a buffer of its own placed beside its pin, and an output's other
 loads inside the block stay on the driver's side of that buffer. Setup repair after the tree runs without
-buffer removal, so these buffers stay. The input paths of the ingest ready registers carry the port budget
-of 580 ps and the port buffer, and sizing left ingest 0 at -7.6 ps. A register that still misses setup
-after repair, whose outputs keep at least 30 ps of slack and whose inputs at least 10 ps of hold, gets one
-clock buffer ahead of its clock pin, at most two.
+buffer removal, so these buffers stay. A register that still misses setup after repair, whose outputs keep
+at least 30 ps of slack and whose inputs at least 10 ps of hold, gets one clock buffer ahead of its clock
+pin, at most two. In run route-ports the ready registers of ingest 0 and 3 each took one, because their
+input paths carry the port budget of 580 ps and the port buffer. Since the ingest's ready terms are kept
+as nets (run window-cap-place), no register has needed one.
 
 The margins follow run route-ndr, which lost 35 ps of setup on the intake's ty paths and 8 ps of hold on
-macro write data between global route and the extracted layout. The ECO stage (flow/eco.tcl) then runs
-twice on the routed database, first for hold in shift mode, whose paths the func-mode repairs never see
-(the reset synchronizers' first stages, -45 ps at SS at global route), and then for setup and hold in func.
-Both rounds repair hold to 20 ps. The func round routes the whole block again, and with the 12 ps margin of
-the earlier stages that left 1.3 ps of hold at FF (run route-ports); with 20 ps it left 14.0 ps (run
-route-margin).
+macro write data between global route and the extracted layout. The repair after global route holds
+23 ps of hold, the ECO's 20 ps plus 3 ps, because nine hold paths in ten lost less than 3 ps from global to
+detailed route (run eco-patch).
 
-The last ECO stage (flow/eco_vt.tcl) changes no wire. It swaps to LVT the combinational RVT cells of every
-path under the 30 ps setup margin at SS, and gives a swap back when a hold path through the cell at FF falls
-under the 12 ps hold margin. The two flavours share footprint and pin shapes, so the routing stands, and the
-fill is placed again for the implants. On the layout of route-margin it swapped 100 cells of the intake's
-kick-table read paths. The worst setup slack at SS rose from 6.9 ps to 21.9 ps in the stage's report and to
-17.3 ps in the sign-off, with hold unchanged (run eco-vt).
+The ECO stage (flow/eco.tcl) then runs twice on the routed database, first for hold in shift mode, whose
+scan paths the func-mode repairs never see, and then for setup and hold in func. Both rounds repair hold to
+20 ps. The func round first repairs slew and capacitance on the extracted wires, because run
+window-cap-build left one net over the slew limit, and then routes the whole block again. Rerouting the
+whole block left 1.3 ps of hold at FF with the 12 ps margin of the earlier stages (run route-ports) and
+14.0 ps with 20 ps (run route-margin).
+
+The threshold swap (flow/eco_vt.tcl) follows the ECO rounds and changes no wire. It swaps to LVT the
+combinational RVT cells of every path under the 30 ps setup margin at SS, and gives a swap back when a
+hold path through the cell at FF falls under the 12 ps hold margin. The two flavours share footprint and
+pin shapes, so the routing stands, and the fill is placed again for the implants. On the layout of
+route-margin it swapped 100 cells of the intake's kick-table read paths, and the worst setup slack at SS
+rose from 6.9 ps to 17.3 ps in the sign-off, with hold unchanged (run eco-vt). On the layout of run
+window-cap-signoff it swapped 95 cells.

@@ -11,16 +11,16 @@ event at a time. North and south neighbours are other slices, so the north edge 
 edge carries only the APB, scan, clock and reset pins. The hit streams enter on the west edge from the event
 distributor, and the track lanes leave on the east edge.
 
-The outline is 198.72 x 99.36 um, fixed at RTL freeze (run place-lpe1). Signals are routed on M1 to M7, and
-the block's own supply mesh takes M8 and M9. The figures below come from run eco-vt (commit 19bc250) unless
-another run is named.
+The outline is 198.72 x 99.36 um, fixed at RTL freeze (run place-lpe1). Signals are routed on M7 and below,
+and the block's own supply mesh takes M8 and M9.
+The figures below come from run window-cap-signoff (commit 90b8c8e) unless another run is named.
 
 2. Pins
 =======
 
 Signal pins sit at the die edge, on M4 on the west and east edges and on M5 on the south edge, 0.384 um
-apart within a group. The groups of the abstract LEF of run eco-vt are given in the following table, with
-the span of the pin centres in um from the die's south-west corner.
+apart within a group. The groups of the abstract LEF are given in the following table, with the span of the
+pin centres in um from the die's south-west corner.
 
 ================  ==============================================  =====  =====  ====================
 group             pins                                            edge   layer  span (um)
@@ -45,7 +45,7 @@ lies in front of them (doc/floorplan.rst section 3).
 ========
 
 The supply pins are the block's M9 straps. Each strap is 1.6 um wide and runs from y = 1.071 um to
-y = 98.289 um. The straps of the abstract LEF of run eco-vt are given in the following table.
+y = 98.289 um. The straps of the abstract LEF are given in the following table.
 
 =====  =======  ============================================
 net    straps   west edges (um)
@@ -56,10 +56,12 @@ VSS    10       2.28 + 21.6 k, for k = 0 to 9
 
 The block's grid joins the M1 rails to these straps through M5 to M8 (doc/floorplan.rst section 4). The
 chip's grid must connect to every strap, because the sign-off took each one as an ideal supply when it
-found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.67% on VSS (run eco-vt). The chip's own drop
-to the straps comes on top. In a column of slices the straps of every slice stand at the same x, and each
-stops short of the north and south edges, so the chip bridges them from slice to slice. The abstract
-obstructs M1 to M9 over the whole outline, so nothing of the chip but these connections may be drawn over
+found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.67% on VSS. The chip's own drop to the
+straps comes on top. In a column of slices the straps of every slice stand at the same x, and each stops
+short of the north and south edges, so the chip bridges them from slice to slice.
+
+The abstract obstructs M1 to M9 from the south edge up to y = 99.011 um, which leaves a strip of 0.349 um
+along the north edge without obstruction. Nothing of the chip but the strap connections may be drawn over
 the block.
 
 4. Clocks and resets
@@ -69,55 +71,66 @@ the block.
 In scan shift one tester clock drives both clock pins at 250 MHz.
 
 The port budgets of section 5 count from the mean clock arrival at the block's registers, and the Liberty
-models carry the insertion delay of each clock pin as clock-tree-path arcs. The mean arrival from the clock
-pin is given in the following table (sign-off of run eco-vt, func mode).
+models carry the insertion delay of each clock pin as clock-tree-path arcs. The mean arrival from each
+clock pin in func mode is given in the following table.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    296.2 ps  219.2 ps  177.3 ps
-apb_clk     340.9 ps  251.8 ps  198.7 ps
+core_clk    292.1 ps  216.7 ps  175.5 ps
+apb_clk     338.7 ps  250.2 ps  197.5 ps
 ==========  ========  ========  ========
 
-The 322 ``core_clk`` registers on port paths are clocked within 27.8 ps of that mean at SS (run eco-vt).
+The 323 ``core_clk`` registers on port paths are clocked within 16.4 ps of that mean at SS, as the
+sign-off's clock check measured.
 
 Both resets are active low and asynchronous at the pin, and each passes a two-flop synchronizer in every
 domain that it clears (specification section 5.2). Both clocks must run while either reset is asserted,
-because the resets act synchronously after their synchronizers, and each reset must be held for at least 3
-cycles of each clock. The SDC bounds each reset pin to the first stage of its synchronizers by one period of
-that stage's clock, ignoring clock latency, with no hold check. The cycle latencies from the reset pins to
-the ports are given in specification section 10.5.
+because the resets act synchronously after their synchronizers. The least time that each reset must be
+held, and the cycle latencies from the reset pins to the ports, are given in specification section 10.5. The
+SDC bounds each reset pin to the first stage of its synchronizers by one period of that stage's clock,
+ignoring clock latency, with no hold check.
 
 5. Port budgets
 ===============
 
-The port budgets of signoff/ut_track_finder.limits.toml give the delay outside the block in func mode, counted
-from the mean clock arrival of section 4. Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and
-every output to drive 10 fF, and every port but the two clock pins meets a buffer of its own beside its pin
-inside the block. The minimum delay outside is 0 on every port, so the block needs no hold delay from the
-chip. The following table gives each budget and the slack that the block leaves on it in run eco-vt, the worst
-setup slack at SS and the worst hold slack at FF over the worst path of each endpoint.
+The port budgets of signoff/ut_track_finder.limits.toml give the delay outside the block in func mode,
+counted from the mean clock arrival of section 4. Every input is taken to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF. Every port that the block uses meets a buffer inside
+the block, and the 48 input bits that it never reads (``apb_pwdata[31:16]``, ``hit0_data[15:0]`` and
+``hit3_data[15:0]``) meet no cell. The minimum delay outside is 0 on every port, so the block needs no hold
+delay from the chip.
 
-=============  ================================================  ===  ======  ==============  =============
-group          ports                                             dir  budget  setup, SS (ps)  hold, FF (ps)
-=============  ================================================  ===  ======  ==============  =============
-hit inputs     ``hit*_valid``, ``hit*_eor``, ``hit*_data``       in   580 ps  +17.3           +24.6
-hit readys     ``hit*_ready``                                    out  580 ps  +52.9           +68.9
-track ready    ``track_ready``                                   in   360 ps  +35.3           +36.6
-track outputs  ``track_valid``, ``track_eor``, ``track_data``    out  400 ps  +158.9          +60.3
-APB inputs     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in   4 ns    +5,500.4        +46.8
+The following table gives each budget and the slack that the block leaves on it, the worst setup slack at
+SS and the worst hold slack at FF. Each is taken over the worst path of every endpoint that starts or ends
+at a port of the group.
+
+=============  ================================================  ===  =========  ==============  =============
+group          ports                                             dir  budget     setup, SS (ps)  hold, FF (ps)
+=============  ================================================  ===  =========  ==============  =============
+hit inputs     ``hit*_valid``, ``hit*_eor``, ``hit*_data``       in   580 ps     +30.9           +21.2
+hit readys     ``hit*_ready``                                    out  580 ps     +57.2           +74.7
+track ready    ``track_ready``                                   in   360 ps     +46.4           +22.5
+track outputs  ``track_valid``, ``track_eor``, ``track_data``    out  400 ps     +185.8          +56.6
+APB inputs     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in   4 ns       +5,400.7        +43.2
                ``apb_paddr``, ``apb_pwdata``
-APB outputs    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out  4 ns    +5,640.1        +58.3
-scan input     ``scan_in``                                       in   446 ps  +148.0          +30.9
-scan output    ``scan_out``                                      out  446 ps  +49.2           +109.5
-resets         ``core_rst_n``, ``apb_rst_n``                     in   446 ps  +73.4, +24.6    not checked
-=============  ================================================  ===  ======  ==============  =============
+APB outputs    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out  4 ns       +5,643.1        +59.4
+scan inputs    ``scan_en``, ``scan_in``                          in   446 ps     +145.5          +24.4
+scan output    ``scan_out``                                      out  446 ps     +50.6           +117.0
+resets         ``core_rst_n``, ``apb_rst_n``                     in   section 4  +82.0, +19.5    not checked
+=============  ================================================  ===  =========  ==============  =============
 
-The worst setup path of the whole block is the first row's, from ``hit0_valid`` to the ready register of
-ingest 0. Inside, the hit data go straight into pin flops and every ready comes from a flop.
+``scan_en`` is held at 0 in func mode, so the scan input slacks are those of ``scan_in``. The reset pins are
+timed by the bounds of section 4 alone, with no port budget and no hold check.
 
-In shift mode every port has 1.2 ns of the 4 ns period outside the block, and the block left at least
-+2,301.9 ps of setup slack at SS and +24.5 ps of hold slack at FF on the port paths (run eco-vt).
+The worst setup path of the whole block at SS is the last row's, from ``apb_rst_n`` to the first stage of
+the synchronizer that clears the configuration registers in ``core_clk``. Among the budgeted ports the hit
+inputs are the tightest, from ``hit0_valid`` to the ready register of ingest 0, which is also the block's
+worst setup path at TT and FF. Inside, the hit data go straight into pin flops and every ready comes from a
+flop.
+
+In shift mode every port has 1.2 ns of the shift period outside the block, and the block left at least
++2,245.8 ps of setup slack at SS and +20.6 ps of hold slack at FF on the port paths, both on the APB inputs.
 
 6. Distributor and consumers
 ============================
@@ -129,42 +142,45 @@ slice. After a core reset the distributor must start all four layers at the star
 enable is written.
 
 Every hit inside a stereo window is paired, in blocks of four slots, so a doublet with Nu u hits and Nv v
-hits gives Nu x Nv quadruplets (specification section 3.4). A doublet with P block pairs holds its engine's
-issue for about Nu x Nv + 13 (P - 1) cycles (specification section 4.3), so two windows of 256 hits each
-take about 120,000 cycles, and a wider window (``STEREO_WINDOW``) takes in more hits.
-While the engines are busy, the ready of layers 1 and 2 stays low until a bank buffer is free, and the ready
-of layers 0 and 3 stays low while the doublet queue is full. The distributor must hold those layers without
-holding the others. The sustained workload of run eco-vt, whose RTL still read at most three hits a window,
-measured 1,408 cycles a region against the budget of 1,536 (``FIGURE region_cycles``).
+hits gives Nu x Nv quadruplets (specification section 3.4). A doublet holds its engine's issue for the time
+T of specification section 4.3, which grows with its quadruplets and its block pairs, and a wider window
+(``STEREO_WINDOW``) takes in more hits. The cycles that the testbench's dense run measured against T are
+given in specification section 10.3. While the engines are busy, the ready of layers 1 and 2 stays low
+until a bank buffer is free, and the ready of layers 0 and 3 stays low while the doublet queue is full. The
+distributor must hold those layers without holding the others.
+
+The sustained workload measured 1,408 cycles a region (``FIGURE region_cycles``), within the region budget
+of the specification. That budget holds only for regions with at most three hits in every window
+(specification section 9), and a region of denser windows holds the streams for longer.
 
 The consumer of each lane must raise ``track_ready`` without waiting on the output of another lane. A lane
-held not-ready stops every lane once its 16 credits are spent, and every lane resumes without loss when it
-is ready again. Each lane sends the tracks of a region in quadruplet order and then one end-of-region word
-(``track_eor`` = 1). Bits [47:16] of that word hold the lane's track count for the region, 32 bits that
-cannot wrap, and bits [3:0] the region tag (specification section 2.3).
+held not-ready stops every lane once its credits are spent, and every lane resumes without loss when it is
+ready again. Each lane sends the tracks of a region in quadruplet order and then one end-of-region word
+(``track_eor`` = 1), which holds the lane's track count for the region and the region tag. The count
+cannot wrap (specification section 2.3).
 
 7. Scan
 =======
 
 The flow swaps every flop for its scan twin and stitches 8 chains after placement. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1 and every clock gate passes the clock, and
-in functional mode ``scan_en`` must be 0. The chains of run eco-vt are given in the following table.
+in functional mode ``scan_en`` must be 0. The chains are given in the following table.
 
-=============  ==========================================  ==============
-chains         flops                                       ``scan_out``
-=============  ==========================================  ==============
-0, 1, 3, 4, 6  1,211 each                                  inverted
-2              1,212, the last 52 on ``apb_clk`` behind a  not inverted
-               lockup latch
-5, 7           1,212 each                                  not inverted
-=============  ==========================================  ==============
+================  ==========================================  ==============
+chains            flops                                       ``scan_out``
+================  ==========================================  ==============
+0, 1, 3, 4, 5, 6  1,375 each                                  inverted
+2                 1,375, the last 52 on ``apb_clk`` behind a  inverted
+                  lockup latch
+7                 1,376                                       not inverted
+================  ==========================================  ==============
 
 Every scan flop inverts once, so a chain of odd length gives its input back inverted. The order of every
 chain is written to build/ut_track_finder/scan_chains.txt, which the tester's patterns need.
 ``make scan-shift`` shifts a pattern through the final netlist and checks every chain against that list,
-and it passed in run eco-vt. The sign-off compared the netlists with ``scan_en`` = 0 only. Chain 2
-ends on an ``apb_clk`` flop, so the path to ``scan_out[2]`` crosses from ``apb_clk`` in func mode, where
-nothing samples it. The chip times ``scan_out`` in shift mode only.
+and it passed. The sign-off compared the netlists with ``scan_en`` = 0 only. Chain 2 ends on an
+``apb_clk`` flop, so the path to ``scan_out[2]`` crosses from ``apb_clk`` in func mode, where nothing
+samples it. The chip times ``scan_out`` in shift mode only.
 
 8. Software
 ===========
@@ -172,9 +188,9 @@ nothing samples it. The chip times ``scan_out`` in shift mode only.
 The registers are given in specification section 7, and the latency of an APB access in section 10.5. The
 slice is brought up and reconfigured as follows.
 
-1. With both clocks running, release ``apb_rst_n`` and ``core_rst_n`` as section 4 requires. ``STATUS``
-   reads 0xFF01 once the slice is idle after both resets.
-2. While the slice is idle, write ``SLOPE_WINDOW``, ``STEREO_WINDOW``, ``CHI2_CUT`` and the 64 entries of
+1. With both clocks running, release ``apb_rst_n`` and ``core_rst_n`` as section 4 requires, and wait for
+   ``STATUS.IDLE``.
+2. While the slice is idle, write ``SLOPE_WINDOW``, ``STEREO_WINDOW``, ``CHI2_CUT`` and every entry of
    ``KICK``. The kick table has no reset, so it must be written after power-up, and it keeps its contents
    through both resets.
 3. Bring the distributor to the start of one region on all four layers, then write ``CTRL`` with
@@ -200,9 +216,9 @@ leaves out.
 ==========  =======================================  =========================  ===============================
 view        files                                    read with                  leaves out
 ==========  =======================================  =========================  ===============================
-layout      ``final.gds``                            the chip's GDS merge       the layouts of both fakeram
-                                                                                macros, which ship none and
-                                                                                stay empty cells
+layout      ``final.gds``                            the chip's GDS merge       the layouts of the two fakeram
+                                                                                macro types, which ship none
+                                                                                and stay empty cells
 abstract    ``views/ut_track_finder.lef``            ``read_lef``, after the    everything inside the outline,
                                                      technology LEF             which is obstructed on M1 to M9
 timing, SS  ``views/ut_track_finder_ss.lib``,        ``read_liberty -max``,     derates, the SDC's exceptions,
@@ -213,18 +229,25 @@ timing, FF  ``views/ut_track_finder_ff.lib``,        as at SS                   
 netlist     ``views/ut_track_finder.v``              ``read_verilog``, linked   taps, fill and decap cells
                                                      with the kit's cells and
                                                      the macros
-parasitics  ``views/ut_track_finder_ss.spef``,       ``read_spef`` at each      TT; the kit has one set of RC
-            ``views/ut_track_finder_ff.spef``        corner, for flat timing    rules, so both files are equal
-                                                                                but for their date
+parasitics  ``views/ut_track_finder_ss.spef``,       ``read_spef`` at each      TT, because the kit has one set
+            ``views/ut_track_finder_ff.spef``        corner, for flat timing    of RC rules, so both files are
+                                                                                equal but for their date
 func SDC    ``views/ut_track_finder.sdc``            ``read_sdc`` on the block  ``set_driving_cell`` of the
                                                                                 inputs
-shift SDC   ``constraints/shift.sdc``                ``read_sdc`` on the block  no view step writes it: it is
-                                                                                the source file, which sources
-                                                                                /opt/signoff/sdc.tcl
+shift SDC   ``views/ut_track_finder_shift.sdc``      ``read_sdc`` on the block  nothing
+                                                     with ``clock_tree_built``
+                                                     set to 1
 ==========  =======================================  =========================  ===============================
 
 The func SDC is written by OpenSTA from constraints/func.sdc without its driving cell. Its port budgets name
-the block's register clock pins as reference pins, so it is read with the block as the current design.
+the block's register clock pins as reference pins, so it is read with the block as the current design. It
+sets the source latency of both clocks to 0, which the level above replaces with its own.
+
+The shift SDC is a copy of constraints/shift.sdc, which the SS session of ``make views`` writes. It keeps
+its driving cell and sources /opt/signoff/sdc.tcl, whose ``at_mean_arrival`` sets the port budgets against
+the mean clock arrival. It must be read on the block with that file present and ``clock_tree_built`` set to
+1, as the sign-off reads it, because otherwise its clocks stay ideal and its budgets count from the clock
+edge.
 
 9.2 Liberty pair
 ----------------
@@ -232,21 +255,21 @@ the block's register clock pins as reference pins, so it is read with the block 
 A Liberty cell holds one clock-to-output arc per output and clock, and the timing model takes it from the
 longest path. Each corner therefore has a second file for min analysis, in which the arc of every output
 whose shortest path is faster is shifted by the difference, measured in the session that wrote the model.
-In run eco-vt 161 outputs have such a shift at each corner. The input pins' setup and hold arcs are the same
-in both files. Read alone, the ``-max`` file overstated the hold slack of the outputs by up to 135.4 ps at SS
-and 71.0 ps at FF (``apb_prdata``), and by about 12 ps on the track outputs at FF (run views-readback). The
-supply ports are pg_pins at the corner's nominal voltage.
+At each corner 161 outputs have such a shift. The input pins' setup and hold arcs are the same in both
+files. The shift, taken as the difference of the two files, reaches 157.1 ps at SS and 74.9 ps at FF
+(``apb_prdata``) and 11.9 ps on the track outputs at FF. Read alone, the ``-max`` file would overstate the
+hold slack of those outputs by as much. The supply ports are pg_pins at the corner's nominal voltage.
 
 9.3 What the models leave out
 -----------------------------
 
 The timing model leaves out the SDC's derates, 5% on cells and nets and 10% on the macros. At the ports
-these are worth up to 35.6 ps of setup slack and 29.2 ps of hold slack at SS, and 19.3 ps and 15.5 ps at FF
-(run eco-vt). The level above must keep that margin on the block's port paths or derate them itself.
+these are worth up to 40.4 ps of setup slack and 28.4 ps of hold slack at SS, and 21.4 ps and 15.2 ps at FF.
+The level above must keep that margin on the block's port paths or derate them itself.
 
 The fakeram macros have a typical view only, which serves every corner. Paths through them inside the block,
-their power and the IR drop are estimates. The models carry no power. The power of the block, 54.2 mW at TT
-in the sustained workload with 35.4 mW of it in the macros (run eco-vt), is a sign-off figure.
+their power and the IR drop are estimates. The models carry no power. The power of the block, 57.1 mW at TT
+in the sustained workload with 35.4 mW of it in the macros, is a sign-off figure.
 
 The bounds of section 4 on the reset pins, and the like bound on the path from ``apb_clk`` to
 ``scan_out[2]``, are exceptions of the SDC that Liberty has no form for. The models' arcs on those three
@@ -258,6 +281,6 @@ ports are therefore not the block's bounds, and the level above constrains them 
 ``make check-views`` reads the views back. At each corner it times the routed block with the corner's SPEF
 view, and then the LEF and the pair of Liberty files under a one-instance top, both with zero port delays
 under the block's clocks, and compares the setup and hold slack of every port. Pins, directions and the
-outline of the LEF, the Liberty cell and the netlist must match the block's. In run eco-vt the largest
-difference over 598 slacks was 0.71 ps at each corner, within the check's 2 ps. The views were read only
-with OpenSTA, the engine that wrote them.
+outline of the LEF, the Liberty cell and the netlist must match the block's. The largest difference over
+598 slacks was 0.93 ps at SS and 0.90 ps at FF, within the check's 2 ps. The views were read only with
+OpenSTA, the engine that wrote them.

@@ -5,14 +5,19 @@ UT track finder slice: interface
 1. Ports
 ========
 
-The slice has the ports below. Every port is a scalar or a packed vector. Transfers on a valid/ready port take
-place in a cycle of ``core_clk`` in which both valid and ready are 1. A source holds its valid and data stable
-until the transfer.
+The slice takes the hits of the event distributor on four streams at its west edge and gives its tracks to
+the consumers on one channel per fit lane at its east edge. The configuration bus, the clocks, the resets
+and the scan ports enter on the south edge, and the north edge has no pins.
+
+Every port is a scalar or a packed vector. Transfers on a valid/ready port take place in a cycle of
+``core_clk`` in which both valid and ready are 1. A source holds its valid and data stable until the
+transfer.
 
 1.1 Hit streams
 ---------------
 
-There is one stream per layer L (0 first x, 1 u, 2 v, 3 last x), on the west edge.
+There is one stream per layer L (0 first x, 1 u, 2 v, 3 last x). The ports of each stream are given in the
+following table.
 
 ==============  ====  =====  ======================================================================
 port            dir   width  description
@@ -23,14 +28,14 @@ port            dir   width  description
 ``hitL_eor``    in    1      terminator, ends the layer's region
 ==============  ====  =====  ======================================================================
 
-Each stream must be able to advance while the ready of any other stream is low, across region boundaries
-too. A terminator is one transfer. Its data is ignored.
+A terminator is one transfer (specification 2.2). The streams must keep the independence rules of
+specification 4.2.
 
 1.2 Track output
 ----------------
 
-There is one channel per lane k (0 to ``NUM_LANES`` - 1), on the east edge. With ``LANES_PER_ENGINE`` = 1,
-lane 0 belongs to engine 0 and lane 1 to engine 1.
+There is one channel per lane k (0 to ``NUM_LANES`` - 1). With ``LANES_PER_ENGINE`` = 1, lane 0 belongs to
+engine 0 and lane 1 to engine 1. The ports of the channels are given in the following table.
 
 ===================  ====  ==========  ================================================================
 port                 dir   width       description
@@ -41,14 +46,14 @@ port                 dir   width       description
 ``track_data``       out   64 x lanes  lane k in bits [64k+63:64k], from flops
 ===================  ====  ==========  ================================================================
 
-A lane keeps ``track_valid``, ``track_eor`` and ``track_data`` stable until the word is taken.
-``track_ready[k]`` must never wait on the output of another lane. A lane held not-ready stops every lane once
-its 16 credits are spent, and no word is lost.
+A lane keeps ``track_valid``, ``track_eor`` and ``track_data`` stable until the word is taken. The
+consumers must keep the independence rules of specification 4.2, which also give the effect of a lane held
+not-ready.
 
 1.3 APB and control
 -------------------
 
-The APB3 slave and the control pins are on the south edge.
+The ports of the APB3 slave and the control pins are given in the following table.
 
 ==================  ====  =====  ============================================================
 port                dir   width  description
@@ -61,8 +66,8 @@ port                dir   width  description
 ``apb_prdata``      out   32     read data, valid with ``apb_pready``
 ``apb_pready``      out   1      completes the access phase; wait states while the access crosses
 ``apb_pslverr``     out   1      error, valid with ``apb_pready``
-``core_clk``        in    1      1.122 GHz functional clock
-``apb_clk``         in    1      100 MHz APB clock, asynchronous to ``core_clk``
+``core_clk``        in    1      functional clock (specification 5.1)
+``apb_clk``         in    1      APB clock, asynchronous to ``core_clk``
 ``core_rst_n``      in    1      datapath reset, active low, asynchronous at the pin
 ``apb_rst_n``       in    1      configuration reset, active low, asynchronous at the pin
 ``scan_en``         in    1      scan shift enable, 0 in functional mode
@@ -89,7 +94,7 @@ The following table gives the outcome wherever two requests can meet on one addr
        complete, so the two never meet on one macro.
    * - APB access during a core reset
      - The access completes. Configuration registers keep their values. Datapath status reads its reset
-       value (``STATUS`` = 0xFF00).
+       value (specification 7).
    * - configuration or kick-table write while busy
      - Completes with ``apb_pslverr`` = 1 and no effect. ``CTRL`` is always written.
    * - kick-table write and read

@@ -1,5 +1,5 @@
 ===============================================
-UT track finder slice (ut_track_finder)
+UT track finder slice: specification
 ===============================================
 
 1. Overview
@@ -11,8 +11,8 @@ predicted windows, fits every x-u-v-x combination with a three-parameter line an
 a chi-square cut. The chip carries 48 slices, and each slice takes one region of one event at a time.
 
 The slice is implemented flat in ASAP7 with nine fakeram macros. The functional clock ``core_clk`` runs at
-1.122 GHz (891.26 ps) at the SS corner (0.63 V, 100 C). The configuration port runs on ``apb_clk`` at 100 MHz,
-asynchronous to ``core_clk``.
+1.122 GHz at the SS corner (0.63 V, 100 C), and the configuration port runs on ``apb_clk``, asynchronous to
+``core_clk`` (section 5.1).
 
 The main figures of the slice are given in the following table.
 
@@ -35,7 +35,7 @@ region budget                  1,536 core cycles at the worst-case load
 2.1 Units
 ---------
 
-Data flows from west to east through the units below.
+Data flows from west to east through the units given in the following table.
 
 =====================  ==================================================================
 unit                   function
@@ -85,7 +85,7 @@ bits      field    meaning
 [15:0]    vc       v window center
 ========  =======  ==============================================
 
-The track word is laid out as follows. Every field is signed except chi2 and tag.
+Every field of the track word is signed except chi2 and tag. The track word is laid out as follows.
 
 ========  =======  ==============================================
 bits      field    meaning
@@ -97,8 +97,8 @@ bits      field    meaning
 [3:0]     tag      region tag
 ========  =======  ==============================================
 
-The end-of-region word (``track_eor`` = 1) is laid out as follows. A lane can emit at most
-2,048 x 65,536 = 2^27 tracks in a region, so the count never wraps.
+A lane can emit at most 2,048 x 65,536 = 2^27 tracks in a region, so the count of the end-of-region word
+never wraps. The end-of-region word (``track_eor`` = 1) is laid out as follows.
 
 ========  =======  ==============================================
 bits      field    meaning
@@ -118,8 +118,8 @@ read 0 outside the cycle that completes an access.
 3.1 Geometry
 ------------
 
-The detector geometry that fixes the constants is given in the following table. Position units are 1/8 of
-the 0.1875 mm strip pitch (0.0234375 mm). Slopes are in units of 2^-16.
+Position units are 1/8 of the 0.1875 mm strip pitch (0.0234375 mm), and slopes are in units of 2^-16. The
+detector geometry that fixes the constants is given in the following table.
 
 ==========  ============  ================  =============
 layer       z (mm)        z - zref (units)  stereo angle
@@ -300,8 +300,9 @@ when no probe compared greater-or-equal (r = 255) is slot 255 read, and slots 25
 past every list. A search step compares registered read data, so it takes two cycles, and two search
 contexts alternate on each bank so that the bank is read every cycle. A worst-case region (256 hits per
 layer, 256 doublets, at most three hits in every window) therefore takes 128 x 11 = 1,408 cycles per engine,
-within the budget of 1,536 cycles. The sustained workload of the testbench measures the steady-state
-interval between region acceptances and prints it as ``FIGURE region_cycles N``.
+within the region budget of section 1. The sustained workload of the testbench measures the steady-state
+interval between region acceptances and prints it as ``FIGURE region_cycles``. Section 10.3 gives the
+measured figure.
 
 A doublet with a full block has further block pairs. Its result entry is issued one block pair at a time,
 and the engine reads the next block pair (4 reads on each bank) only after the previous one has been
@@ -313,12 +314,12 @@ before it. A doublet with P block pairs and Nu x Nv quadruplets therefore occupi
    T = Nu x Nv + 13 x (P - 1)  cycles
 
 with the track port ready. A doublet whose u and v windows each hold a whole list of 256 hits has P = 4,161
-and takes 65,536 + 54,080 = 119,616 cycles. The dense run of the testbench prints the cycles of each of its
-timed regions as ``DENSE_CYCLES``, and they stay within 8% of the sum of T over an engine's doublets, the
-search and the hand-over between regions making up the rest. While a dense doublet is in progress, later doublets are searched
-until the four result entries of the engine are taken, and its region's buffer is released only after its
-last block pair has been read, so a region of dense windows holds the layer-1 and layer-2 readys low for
-longer than the budget.
+and takes 65,536 + 54,080 = 119,616 cycles. Section 10.3 compares T with the measured cycles of regions of
+dense windows.
+
+While a dense doublet is in progress, later doublets are searched until the four result entries of the
+engine are taken, and its region's buffer is released only after its last block pair has been read. A
+region of dense windows therefore holds the layer-1 and layer-2 readys low for longer than the budget.
 
 The doublet queue holds 128 doublets. When it is full the former stops, and the x layers are held by their
 readys.
@@ -373,9 +374,9 @@ The cycle latencies from each reset pin to the ports are stated in section 10.
 ---------------
 
 Every bank macro's clock, every fit lane's pipeline registers and each slot of a lane's output queue are
-behind clock gates. Each gate's enable
-is ORed with its domain's synchronized reset, so a gated register group always takes its reset. In scan
-shift every gate passes the clock through its test enable (``scan_en``).
+behind clock gates. Each gate's enable is ORed with its domain's synchronized reset, so a gated register
+group always takes its reset. In scan shift every gate passes the clock through its test enable
+(``scan_en``).
 
 6. Enable, stop region and idle
 ===============================
@@ -424,31 +425,31 @@ offset     name             access  reset       fields
 =========  ===============  ======  ==========  ===========================================
 
 Unused bits read 0 and ignore writes. The full 12-bit address is decoded. An access to any other offset,
-unaligned ones included, and a write to a read-only register,
-completes with ``apb_pslverr`` = 1, reads 0 and has no effect. ``OVERFLOW`` is sticky until a core reset.
+unaligned ones included, and a write to a read-only register complete with ``apb_pslverr`` = 1, read 0 and
+have no effect. ``OVERFLOW`` is sticky until a core reset.
 STATUS reads 0xFF00 during a core reset and 0xFF01 once the slice is idle after both resets.
 
 8. Floorplan and clocking
 =========================
 
-The outline is a 2:1 rectangle, long side east-west, sized for 54% utilization at the first synthesis and
-fixed at RTL freeze. North and south abut other slices. The floorplan is derived in doc/floorplan.rst.
+The outline is a 2:1 rectangle, long side east-west, sized for 54% utilization by the netlist at RTL freeze
+and fixed there. North and south abut other slices. The floorplan is derived in doc/floorplan.rst.
 Synthesis maps to RVT and LVT cells. SLVT cells may be used only where timing needs them, and never for more
 than 32% of the cells, which is the chip's leakage allocation.
 
 9. Stated limits
 ================
 
-The budget of 1,536 cycles holds for regions with at most three hits in every window. A window with more
-hits is paired in full at the cost given in section 4.3, and the streams are held by their readys
+The region budget of section 1 holds for regions with at most three hits in every window. A window with
+more hits is paired in full at the cost given in section 4.3, and the streams are held by their readys
 meanwhile.
 
 10. Built pipeline
 ==================
 
 This section states the latencies of the RTL as built, with ``LANES_PER_ENGINE`` = 1. A cycle is a
-``core_clk`` cycle unless an APB cycle is named. The figures were read from the RTL and its unit benches,
-and the reset and throughput figures are also checked by the top-level testbench.
+``core_clk`` cycle unless an APB cycle is named. The latencies were read from the RTL. The throughput figures
+of section 10.3 were measured by the testbench in the sign-off of run window-cap-signoff.
 
 10.1 Datapath
 -------------
@@ -482,9 +483,35 @@ dense window, so the credits never limit a lane whose ready is high.
 10.3 Throughput
 ---------------
 
-A worst-case region takes 1,408 cycles per engine in steady state (128 doublets x 11 cycles), and the
-sustained workload of the testbench measures ``FIGURE region_cycles 1408``. The former needs about 516 cycles
-for a worst-case region and the ingest takes one word per cycle per layer, so neither limits the rate.
+The sustained workload (``test=workload``) gave ``FIGURE region_cycles 1408`` in run window-cap-signoff,
+the 1,408 cycles per region that section 4.3 predicts for a worst-case region. The former needs about 516
+cycles for a worst-case region and the ingest takes one word per cycle per layer, so neither limits the
+rate.
+
+The dense run (``test=dense``) prints the cycles of each of its timed regions as ``DENSE_CYCLES``, counted
+from the last end-of-region word of the region before to the region's own last end-of-region word, over
+all lanes. Each timed region holds doublets of one window size, dealt evenly to the two engines. The
+predicted cycles are the sum of T (section 4.3) over the doublets of one engine, or 11 cycles for each
+doublet of one engine when every doublet has P = 1. The regions of run window-cap-signoff are given in the
+following table.
+
+=========  =========  ==============  =============  ===========  ===========
+Nu x Nv    doublets   P per doublet   T (cycles)     predicted    measured
+=========  =========  ==============  =============  ===========  ===========
+1 x 1      64         1               1              352          352
+3 x 3      64         1               9              352          352
+4 x 4      64         3               42             1,344        1,441
+5 x 5      48         4               64             1,536        1,561
+8 x 8      32         7               142            2,272        2,337
+16 x 16    16         21              516            4,128        4,177
+16 x 4     16         9               168            1,344        1,393
+4 x 16     16         6               129            1,032        1,057
+256 x 256  2          4,161           119,616        119,616      119,920
+=========  =========  ==============  =============  ===========  ===========
+
+Every region with a full block took between 0.3% and 7.2% more than predicted, the search and the
+hand-over between regions making up the rest. Regions whose windows hold at most three hits took exactly
+11 cycles per doublet of an engine, as the budget of section 4.3 assumes.
 
 10.4 Stream rates
 -----------------
@@ -513,8 +540,8 @@ datapath copies loaded after both resets                         4 edges after `
 ===============================================================  ===============================
 
 A configuration write that meets a core reset completes with ``apb_pslverr`` = 1 exactly when it had no
-effect. Both resets must be held for at least 3 cycles of each clock. An APB transfer that an APB reset interrupts
-never completes. RUN is cleared only by a core reset, so it stays set after ENABLE is cleared. STATUS.S
-reads 0xFF from a core reset until the first stop and holds its latched value afterwards. While the stop
-region is being latched, the layers' readys are held low for 4 cycles, which requires every layer to stay
+effect. Both resets must be held for at least 3 cycles of each clock. An APB transfer that an APB reset
+interrupts never completes. RUN is cleared only by a core reset, so it stays set after ENABLE is cleared.
+STATUS.S reads 0xFF from a core reset until the first stop and holds its latched value afterwards. The
+layers' readys are held low while the stop region is being latched, which requires every layer to stay
 within 63 regions of layer 0.

@@ -2,9 +2,25 @@
 Table of runs
 ==============
 
-Each run is named in the documents by its first column. Timing is at the SS corner of the ``func`` mode.
-Placement runs use ideal clocks and placement parasitics. Areas are placed standard cells without taps, fill
-or macros. A dash marks a figure that the stage does not give.
+1. Runs
+=======
+
+The ut_track_finder block has been built and checked by the runs recorded under runs/, from the trial
+synthesis to the last sign-off. The documents name a run by the first column of the table in section 2, and
+its record gives the run's reports and verdicts. Record rtl-freeze holds the RTL freeze and the fixed
+outline and is no flow run.
+
+The commit column gives the commit of the flow that each run used. Run eco-incremental tried script changes
+that were not kept, so its row gives the commits that added its attempts to the record. Run clean-build
+gives both commits at which the same checkout ran.
+
+2. Table
+========
+
+Setup timing is at the SS corner of the ``func`` mode, and hold at FF where marked. Placement runs use
+ideal clocks and placement parasitics. The cells are the placed cells, or for a synthesis run the
+synthesized cells. A dash marks a figure that the stage does not give. The runs are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +76,16 @@ or macros. A dash marks a figure that the stage does not give.
      - \-
      - 53,432
      - place-lpe1.rst
+   * - rtl-freeze
+     - 3f24024
+     - RTL freeze, outline fixed (no flow run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl-freeze.rst
    * - route-lpe1
      - e9bd87a
      - global route; detailed route stopped after its second pass
@@ -91,7 +117,7 @@ or macros. A dash marks a figure that the stage does not give.
      - 59,188
      - route-ports.rst
    * - route-margin
-     - this record's commit
+     - 3fb57e7
      - ECO again with a 20 ps hold margin, GDS and full sign-off (SIGNOFF PASS)
      - +6.9
      - 0
@@ -101,7 +127,7 @@ or macros. A dash marks a figure that the stage does not give.
      - 61,520
      - route-margin.rst
    * - views-readback
-     - this record's commit
+     - 0aab8c2
      - hand-off views of route-margin written again and read back (VIEWS PASS at SS and FF)
      - +6.9
      - 0
@@ -111,7 +137,7 @@ or macros. A dash marks a figure that the stage does not give.
      - 61,520
      - views-readback.rst
    * - eco-incremental
-     - this record's commit
+     - 5d45bf4, 19bc250, 3542a08
      - ECO func round with incremental global route, then with guides on the changed nets alone; stopped in
        the first pass, by a crash after it, or (fourth run, wires read with their patches) by DRT-1231 in
        the third pass
