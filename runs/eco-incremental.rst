@@ -7,7 +7,7 @@ Run record: eco-incremental
 
 The ECO's func round removes every signal wire and routes the whole block again, which takes most of its
 56 minutes and changes wires that no repair touched. This run tried an incremental round on the routed
-database of route-margin (route.odb of route-ports). It used flow/eco.tcl of this record's commit with three
+database of route-margin (route.odb of route-ports). It used flow/eco.tcl of commit 5d45bf4 with three
 changes, which were not kept: ``global_route -start_incremental`` after ``remove_fillers``, the wires of the
 nets on every added, resized or moved cell removed after legalization, and ``global_route -end_incremental``
 in place of the full global route. Both rounds ran this way, the shift round without detailed route. Detailed

@@ -6,7 +6,7 @@ Run record: views-readback
 ======
 
 The hand-off views of run route-margin had been written but never read by any tool. This run writes them
-again from the final database of route-margin with the views script of this record's commit and reads them
+again from the final database of route-margin with the views script of commit 0aab8c2 and reads them
 back with ``make check-views`` (scripts/check_views.tcl). At each corner the check times the routed block
 with the corner's SPEF view, then links the abstract LEF and the Liberty model under a one-instance top, and
 compares every port's setup and hold slack under the block's clocks with zero port delays.
