@@ -9,7 +9,7 @@ The plan of the slice was reviewed on the requirements and the plan alone, by wo
 through it. Its findings are given in the following table, each with the failing case, its severity, the fix
 now in the specification and the design, and the test or run that closes it. Bench runs are named by their
 plusargs (``test=NAME``) and flow runs by their record under runs/. Every bench run named in this document
-passed in the sign-off of run window-cap-signoff, and so did every flow check named here without a run of
+passed in the sign-off of run release-1.0, and so did every flow check named here without a run of
 its own.
 
 .. list-table::

@@ -13,7 +13,7 @@ distributor, and the track lanes leave on the east edge.
 
 The outline is 198.72 x 99.36 um, fixed at RTL freeze (run place-lpe1). Signals are routed on M7 and below,
 and the block's own supply mesh takes M8 and M9.
-The figures below come from run window-cap-signoff (commit 90b8c8e) unless another run is named.
+The figures below come from run release-1.0 (commit 931c9b2) unless another run is named.
 
 2. Pins
 =======

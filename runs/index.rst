@@ -208,3 +208,13 @@ table.
      - 0
      - 70,536
      - window-cap-signoff.rst
+   * - release-1.0
+     - 931c9b2
+     - make signoff from an empty build/, then signoff --release; SIGNOFF PASS
+     - +19.5
+     - 0
+     - +13.9 (FF)
+     - none
+     - 0
+     - 70,536
+     - release-1.0.rst

@@ -8,9 +8,9 @@ chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz 
 built by the project's own Yosys and OpenROAD scripts. The specification is doc/specification.rst,
 and what the chip must know of the block is in doc/integration.rst.
 
-![Cells by unit in the final layout of run window-cap-signoff](runs/window-cap-signoff.png)
+![Cells by unit in the final layout of run release-1.0](runs/release-1.0.png)
 
-The picture shows the final database of run window-cap-signoff. Every standard cell is drawn in the colour of its unit,
+The picture shows the final database of run release-1.0. Every standard cell is drawn in the colour of its unit,
 each macro pale in the colour of its unit, and the bit-slice registers of the two fit lanes in black, in the
 columns that flow/bitslice.tcl gives them. Registers, macros and port buffers take their unit from their
 names, and every other cell takes the unit of the cells that it drives. `make picture` draws it with
@@ -18,89 +18,81 @@ flow/picture.tcl and flow/picture.py.
 
 ## 1. Results
 
-The figures come from run window-cap-signoff at commit 90b8c8e (runs/window-cap-signoff.rst), in which
-`make signoff` ran `signoff run signoff/ut_track_finder.toml` in both modes (`func`, `shift`) at SS, TT and
-FF, then every own check, and ended SIGNOFF PASS. The targets of signoff/ut_track_finder.limits.toml are
+The figures come from run release-1.0 (runs/release-1.0.rst), in which `make signoff` on a clean checkout
+of commit 931c9b2 with build/ empty built the block, ran `signoff run signoff/ut_track_finder.toml` in both
+modes (`func`, `shift`) at SS, TT and FF, then every own check, and ended SIGNOFF PASS. The targets of signoff/ut_track_finder.limits.toml are
 given in the following table with their results.
 
 | target | limit | result | run |
 |---|---|---|---|
-| size | 100,000 cells, twice the planned 50,000, so at most 150,000 synthesized logic cells | 58,051 synthesized logic cells without buffers and ties, 70,536 placed cells | window-cap-signoff |
-| static IR drop | 2.5% of the supply on each rail | 1.94% on VDD (13.6 mV at TT) | window-cap-signoff |
-| signal layers | M1 to M7 | no signal net above M7 | window-cap-signoff |
-| supply layers | up to M9 | no net above M9 | window-cap-signoff |
-| macro power | stated as 2.0 mW a bank and 3.0 mW for the queue | 35.4 mW of macros in 57.1 mW, sustained workload at TT | window-cap-signoff |
-| clocks, `func` | `core_clk` 891.265 ps, `apb_clk` 10 ns, uncertainty 27 ps setup and 8 ps hold | setup +19.5 ps at SS, +108.0 ps at TT, +148.0 ps at FF; hold +13.9 ps at FF, +33.1 ps at TT, +52.9 ps at SS | window-cap-signoff |
-| clock, `shift` | 4 ns on both clock pins | setup +1821.3 ps at SS; hold +25.1 ps at TT and +13.9 ps at FF | window-cap-signoff |
-| port budgets, `func` and `shift` | outside the block: hit streams 580 ps, `track_ready` 360 ps, track outputs 400 ps, APB 4 ns, others 446 ps; 1.2 ns in shift | met at every port (sign-off `slack` and `constrained`) | window-cap-signoff |
-| port drivers and loads | `BUFx4_ASAP7_75t_R`, 10 fF | set by both SDCs and held at every corner | window-cap-signoff |
-| region budget | at most 1,536 cycles (`bench_region_cycles`) | 1,408 cycles (`FIGURE region_cycles`) | window-cap-signoff |
-| die area | 19,744 to 19,745 um2 (`die_area_um2`) | 19,744.8 um2, 198.72 x 99.36 um | window-cap-signoff |
+| size | 100,000 cells, twice the planned 50,000, so at most 150,000 synthesized logic cells | 58,051 synthesized logic cells without buffers and ties, 70,536 placed cells | release-1.0 |
+| static IR drop | 2.5% of the supply on each rail | 1.94% on VDD (13.6 mV at TT) | release-1.0 |
+| signal layers | M1 to M7 | no signal net above M7 | release-1.0 |
+| supply layers | up to M9 | no net above M9 | release-1.0 |
+| macro power | stated as 2.0 mW a bank and 3.0 mW for the queue | 35.4 mW of macros in 57.1 mW, sustained workload at TT | release-1.0 |
+| clocks, `func` | `core_clk` 891.265 ps, `apb_clk` 10 ns, uncertainty 27 ps setup and 8 ps hold | setup +19.5 ps at SS, +108.0 ps at TT, +148.0 ps at FF; hold +13.9 ps at FF, +33.1 ps at TT, +52.9 ps at SS | release-1.0 |
+| clock, `shift` | 4 ns on both clock pins | setup +1821.3 ps at SS; hold +25.1 ps at TT and +13.9 ps at FF | release-1.0 |
+| port budgets, `func` and `shift` | outside the block: hit streams 580 ps, `track_ready` 360 ps, track outputs 400 ps, APB 4 ns, others 446 ps; 1.2 ns in shift | met at every port (sign-off `slack` and `constrained`) | release-1.0 |
+| port drivers and loads | `BUFx4_ASAP7_75t_R`, 10 fF | set by both SDCs and held at every corner | release-1.0 |
+| region budget | at most 1,536 cycles (`bench_region_cycles`) | 1,408 cycles (`FIGURE region_cycles`) | release-1.0 |
+| die area | 19,744 to 19,745 um2 (`die_area_um2`) | 19,744.8 um2, 198.72 x 99.36 um | release-1.0 |
 
 The sign-off's standing bars and the project's own checks are given in the following table.
 
 | check | bar | result | run |
 |---|---|---|---|
-| derates | 5% on cells and nets, 10% on the macros | set by both SDCs | window-cap-signoff |
-| port skew at SS | sign-off's `clocks` check in both modes | 47.7 ps at most, `clocks` passed | window-cap-signoff |
-| clock slew at TT | 60 ps | 35.4 ps | window-cap-signoff |
-| slew, capacitance | Liberty limits at every corner | none over (`electrical`) | window-cap-signoff |
-| routing | no violation, open or short | none | window-cap-signoff |
-| DRC | no judged marker | none; 29,884 markers of rules that stock blocks break are not judged | window-cap-signoff |
-| LVS | clean | pass; the metal was traced to the cells' pins, because the kit has no LVS deck | window-cap-signoff |
-| equivalence | final netlist as the synthesized one and the RTL | proved, with `scan_en` at 0 | window-cap-signoff |
-| testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 gate-level runs on both netlists | window-cap-signoff |
-| coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | window-cap-signoff |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors in section 2) | window-cap-signoff |
-| recorded figures | within 2% of runs/signoff.csv | all 16 items within | window-cap-signoff |
+| derates | 5% on cells and nets, 10% on the macros | set by both SDCs | release-1.0 |
+| port skew at SS | sign-off's `clocks` check in both modes | 47.7 ps at most, `clocks` passed | release-1.0 |
+| clock slew at TT | 60 ps | 35.4 ps | release-1.0 |
+| slew, capacitance | Liberty limits at every corner | none over (`electrical`) | release-1.0 |
+| routing | no violation, open or short | none | release-1.0 |
+| DRC | no judged marker | none; 29,884 markers of rules that stock blocks break are not judged | release-1.0 |
+| LVS | clean | pass; the metal was traced to the cells' pins, because the kit has no LVS deck | release-1.0 |
+| equivalence | final netlist as the synthesized one and the RTL | proved, with `scan_en` at 0 | release-1.0 |
+| testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 gate-level runs on both netlists | release-1.0 |
+| coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | release-1.0 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors in section 2) | release-1.0 |
+| recorded figures | within 2% of runs/signoff.csv | all 16 items within | release-1.0 |
 | outline | frozen at 198.72 x 99.36 um | frozen die, synthesized cells and macros 58.3% of the core (sized for 54% at freeze) | window-cap-place |
-| routed utilization | reported | 68.1% of the core | window-cap-signoff |
-| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 50.1 ps | window-cap-signoff, `make report-clock-tree` |
-| scan chains | 8, lengths within 4 flops | 8 chains of 1,375 or 1,376 flops, each shifted correctly through the final netlist | window-cap-signoff |
-| reset, four-state | no control output unknown | none unknown | window-cap-signoff |
-| SLVT share | at most 32% of cells | 0% (LVT 5.25%) | window-cap-signoff |
-| bit-slice registers | none moved after routing | 1,842 registers, none moved | window-cap-signoff |
-| hand-off views | port slacks within 2 ps of the routed block's | read back at SS and FF (`make check-views`) | window-cap-signoff |
+| routed utilization | reported | 68.1% of the core | release-1.0 |
+| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 50.1 ps, measured on the clock-tree stage's database with placement parasitics | release-1.0, `make report-clock-tree` |
+| scan chains | 8, lengths within 4 flops | 8 chains of 1,375 or 1,376 flops, each shifted correctly through the final netlist | release-1.0 |
+| reset, four-state | no control output unknown | none unknown | release-1.0 |
+| SLVT share | at most 32% of cells | 0% (LVT 5.25%) | release-1.0 |
+| bit-slice registers | none moved after routing | 1,842 registers, none moved | release-1.0 |
+| hand-off views | port slacks within 2 ps of the routed block's | read back at SS and FF (`make check-views`) | release-1.0 |
 
 ## 2. Status
 
 The outline was fixed at RTL freeze, commit 3f24024 (runs/rtl-freeze.rst).
 
-Closed at commit 90b8c8e: every hit inside a stereo window is paired, in blocks of four (specification
-sections 2.3, 3.4 and 4.3), with a 32-bit track count in the end-of-region word. The bench passes its twelve
-runs against the model, including two 256 x 256 doublets, and `FIGURE region_cycles` stays 1,408. Run
-window-cap-signoff gave SIGNOFF PASS in both modes at SS, TT and FF, and every own check passed
-(runs/window-cap-signoff.rst).
+Release 1.0 is closed (doc/release.rst). `make signoff` on a clean checkout of commit 931c9b2 with build/
+empty took 177 minutes (run release-1.0) and gave SIGNOFF PASS in both modes at SS, TT and FF, every own
+check passed, and the sign-off with `--release` passed on the same build. Tag `v1.0` differs from 931c9b2
+only in README.md, doc/ and runs/. Every hit inside a stereo window is paired, in blocks of four
+(specification sections 2.3, 3.4 and 4.3), with a 32-bit track count in the end-of-region word. The bench
+passes its twelve runs against the model, including two 256 x 256 doublets (specification section 10.3).
 
 Closed at commit 19bc250: the interface (doc/interface.rst), the review table (doc/design_review.rst), the
 floorplan and clock-tree derivation (doc/floorplan.rst), the reference model and its cases, the RTL of every
-unit at full size, the testbench with eleven runs, the constraints of both modes, and the whole flow from
-synthesis to GDS with scan stitching, clock trees, routing, a scripted ECO stage on the routed database (hold
-in shift mode, then setup and hold in func, then a threshold swap that leaves the wires as they are) and the
-hand-off views. `make signoff` from a clean checkout rebuilt the layout and passed the full sign-off
-(runs/clean-build.rst), and with the threshold swap it passed again (runs/eco-vt.rst). `make own-checks-bad`
-shows each own check failing on a spoiled input. signoff/pending is empty. `LANES_PER_ENGINE` is 1, set from
-the trial synthesis (runs/sizing.rst). Flat timing across a hierarchy does not apply, because the block is
-flat.
+unit at full size, the testbench, the constraints of both modes, and the whole flow from synthesis to GDS
+with scan stitching, clock trees, routing, a scripted ECO stage on the routed database (hold in shift mode,
+then setup and hold in func, then a threshold swap that leaves the wires as they are) and the hand-off views.
+`make own-checks-bad` shows each own check failing on a spoiled input. signoff/pending is empty.
+`LANES_PER_ENGINE` is 1, set from the trial synthesis (runs/sizing.rst). Flat timing across a hierarchy does
+not apply, because the block is flat.
 
-Open:
+Open items and known limits are listed in doc/release.rst sections 5 and 6. In short:
 
-- The release run is open: `make signoff` on a clean checkout with build/ empty was made
-  at commit 9de1412 (run window-cap-build, 149 minutes), which failed `electrical` (14 pins of one net at
-  up to 0.376 ns of slew against 0.32 ns) and `record`. The signed-off run window-cap-signoff ran
-  `make signoff` at commit 90b8c8e in a clean checkout whose build/ was a copy of window-cap-build's, so the
-  stages up to detailed route, whose inputs were unchanged, were reused, and the ECO rounds onward were built
-  again. A single run from an empty build/ of the final commit has not been made, so release 1.0 is not
-  tagged, and doc/release.rst still gives the figures of run eco-vt.
-- The stage timing read ingest 0's ready path 4.7 ps higher than the sign-off because the stages sourced the
-  SDC before the SPEF, so the port budgets' reference register was picked without wires. The stages now read
-  them in the sign-off's order, and 1.9 ps remain, on the safe side (run eco-patch).
-- The ECO's func round routes the whole block again. With the hold margin now held before detailed route
-  (23 ps), the ECO rounds changed 101 and 96 cells (run window-cap-build). Routing only the changed nets, with
-  DRT-1231 retried, left 1,069 markers where new cells sit under kept wires (runs/eco-incremental.rst
-  section 6).
+- The ECO's func round routes the whole block again (3,771 s in run release-1.0). Routing only the changed
+  nets, with DRT-1231 retried, left 1,069 markers where new cells sit under kept wires
+  (runs/eco-incremental.rst section 6).
+- `make report-clock-tree` measures skew and insertion delay at the clock-tree stage, not on the routed
+  and extracted block, where only the sign-off's port skew and clock slew apply.
 - The macro timing views are typical only, so paths through the macros, their power and the IR drop are
   estimates.
+- A dense doublet issues about 0.55 quadruplets a cycle, because each further block pair takes 13 cycles of
+  search (specification section 4.3).
 - Three mutants of the draw survive, and no legal stimulus shows them. A bank clock gate's reset term,
   stuck, adds only clock edges without an access, after which the macro's read data is unknown and unused. A
   carry-save bit of lane 0's Y rounding sum is 0 for every quadruplet, which a SAT proof over all 16-bit
@@ -132,7 +124,7 @@ are given in the following table.
 | `make check-views` | reads the views back and compares every port's slack with the routed block's at SS and FF |
 | `make picture` | the picture above, from the final database |
 | `make own-checks` | scan shift, four-state reset, Vt count, clock tree, bit-slice report and views read-back on the built layout |
-| `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks (136 minutes in run clean-build) |
+| `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `make bitslice-excerpt RUN=NAME` | writes runs/NAME/bitslice.txt from a signed-off build: the bit-slice report's first register of each lane and stage, its verdict, and the worst paths through the bit-slice registers |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
