@@ -58,8 +58,11 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_FILE)
 check-vt-mix: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_vt_mix.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_vt_mix.log
 
-report-clock-tree: $(RESULT_DIR)/cts.odb
+# The tree stage with placement parasitics, then the routed block with its SPEF
+report-clock-tree: $(RESULT_DIR)/cts.odb $(FINAL_ODB)
 	CHECK_ODB=$(RESULT_DIR)/cts.odb THREADS=2 $(OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_clock_tree.log
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(RESULT_DIR)/final.spef CHECK_REPORT_NAME=clock_tree_routed.txt THREADS=2 \
+	  $(OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_clock_tree_routed.log
 
 check-bitslice: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_bitslice.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_bitslice.log
@@ -151,9 +154,12 @@ bad-vt-mix:
 	  $(call expect,vt_mix,slvt,fail) $(OPENROAD) scripts/check_vt_mix.tcl || status=1; \
 	exit $$status
 
-# placed.odb stands for a database whose tree is missing
+# placed.odb stands for a database whose tree is missing, and slow_leaf.spef
+# loads one leaf of the routed tree with 60 times its grounded capacitance
 bad-clock-tree:
 	@$(call spoil,root,$(BAD_GOOD_ODB),$(BAD_DIR)/clock_tree/root.odb)
+	@python3 scripts/make_bad_inputs.py spef-cap --spef $(RESULT_DIR)/final.spef --net clknet_leaf_7_core_clk \
+	  --factor 60 --out $(BAD_DIR)/clock_tree/slow_leaf.spef
 	@status=0; \
 	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/good \
 	  $(call expect,clock_tree,good,verdict) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
@@ -161,6 +167,10 @@ bad-clock-tree:
 	  $(call expect,clock_tree,root,fail) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
 	CHECK_ODB=$(PLACED_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/no_tree \
 	  $(call expect,clock_tree,no_tree,fail) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(RESULT_DIR)/final.spef CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/routed \
+	  $(call expect,clock_tree,routed,verdict) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(BAD_DIR)/clock_tree/slow_leaf.spef CHECK_REPORT_DIR=$(BAD_DIR)/clock_tree/slow_leaf \
+	  $(call expect,clock_tree,slow_leaf,fail) $(OPENROAD) scripts/report_clock_tree.tcl || status=1; \
 	exit $$status
 
 bad-bitslice:

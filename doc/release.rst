@@ -140,10 +140,10 @@ signoff/pending is empty in run release-1.0. The items below remain open and sto
 4. The views were read back only with OpenSTA, the engine that wrote them.
 5. The views' rebuild rule does not name constraints/shift.sdc, so an edit to that file alone leaves the
    old copy in build/ut_track_finder/views until the final database or the func SDC changes. A build from
-   an empty build/, as the release run was, is not affected.
+   an empty build/, as the release run was, is not affected. The rule names it on main after 1.0 (README.md section 2).
 6. The abstract LEF obstructs M1 to M9 up to y = 99.011 um, which leaves a strip of 0.349 um along the north
    edge without obstruction (doc/integration.rst section 3).
 7. ``make report-clock-tree`` measures skew and insertion delay on the clock-tree stage's database with
    placement parasitics (``core_clk`` skew 50.1 ps at the registers in run release-1.0), not on the routed
-   and extracted block. On the routed block only the sign-off's clock checks apply (port skew and clock slew,
-   README.md section 1).
+   and extracted block. On main after 1.0 it reads the routed block with its SPEF too (README.md
+   section 2).

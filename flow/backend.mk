@@ -285,7 +285,7 @@ ff_VIEW_LIBS  = $(BACKEND_FF_LIBS)
 views_ss_SETTINGS = $(ss_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
 views_ff_SETTINGS = $(ff_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
 
-$(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/views_$(corner).stamp): $(FINAL_ODB) $(FUNC_SDC) flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/views_$(corner).stamp): $(FINAL_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views_%.stamp
 	@mkdir -p $(VIEW_DIR)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_bad_inputs.py : spoiled netlists and chain lists for the own checks
+# make_bad_inputs.py : spoiled netlists, chain lists and SPEF for own checks
 # ============================================================================
 import argparse
 import os
@@ -36,6 +36,12 @@ def parse_arguments():
     lef_pin.add_argument("--lef", required=True)
     lef_pin.add_argument("--pin", required=True)
     lef_pin.add_argument("--out", required=True)
+
+    spef_cap = cases.add_parser("spef-cap", help="one net's grounded capacitance scaled in a SPEF")
+    spef_cap.add_argument("--spef", required=True)
+    spef_cap.add_argument("--net", required=True)
+    spef_cap.add_argument("--factor", type=float, required=True)
+    spef_cap.add_argument("--out", required=True)
     return parser.parse_args()
 
 
@@ -159,9 +165,48 @@ def spoil_lef_pin(arguments):
     print(f"make_bad_inputs: pin {arguments.pin} taken out of {relative(arguments.lef)}")
 
 
+def spoil_spef_cap(arguments):
+    text = read_text(arguments.spef)
+    indices = re.findall(r"^\*(\d+) " + re.escape(arguments.net) + r"$", text, re.M)
+    if len(indices) != 1:
+        sys.exit(f"make_bad_inputs: {len(indices)} name-map entries for {arguments.net} in {arguments.spef}")
+    index = indices[0]
+    section = re.compile(r"^\*D_NET \*" + index + r" (\S+)\n(.*?)^\*END\n", re.M | re.S)
+    found = section.search(text)
+    if found is None:
+        sys.exit(f"make_bad_inputs: no *D_NET *{index} ({arguments.net}) in {arguments.spef}")
+    body = found.group(2)
+    if "*CAP\n" not in body or "*RES\n" not in body:
+        sys.exit(f"make_bad_inputs: *D_NET *{index} has no *CAP or *RES section")
+    head, rest = body.split("*CAP\n", 1)
+    caps, tail = rest.split("*RES\n", 1)
+
+    scaled = []
+    added = 0.0
+    for line in caps.splitlines():
+        fields = line.split()
+        if len(fields) == 3:
+            value = float(fields[2])
+            added += value * (arguments.factor - 1.0)
+            fields[2] = f"{value * arguments.factor:g}"
+        elif len(fields) != 4:
+            sys.exit(f"make_bad_inputs: unparsed *CAP line of {arguments.net}: {line}")
+        scaled.append(" ".join(fields))
+    if added <= 0.0:
+        sys.exit(f"make_bad_inputs: {arguments.net} has no grounded capacitance to scale")
+
+    total = float(found.group(1)) + added
+    replaced = (f"*D_NET *{index} {total:g}\n{head}*CAP\n" + "\n".join(scaled) + "\n*RES\n" + tail
+                + "*END\n")
+    write_text(arguments.out, text[:found.start()] + replaced + text[found.end():])
+    print(f"make_bad_inputs: grounded capacitance of {arguments.net} times {arguments.factor:g} "
+          f"(+{added:g}) in {relative(arguments.spef)}")
+
+
 def main():
     arguments = parse_arguments()
-    cases = {"reset": spoil_reset, "swap": spoil_swap, "cut": spoil_cut, "lef-pin": spoil_lef_pin}
+    cases = {"reset": spoil_reset, "swap": spoil_swap, "cut": spoil_cut, "lef-pin": spoil_lef_pin,
+             "spef-cap": spoil_spef_cap}
     cases[arguments.case](arguments)
 
 

@@ -3,10 +3,15 @@
 # ============================================================================
 # The skew limit is the project's own: core_clk skew at the registers at
 # most 10% of the period. A clock without a tree buffer fails as well.
-# The database comes from CHECK_ODB or openroad -db, and the flow's settings
-# (SS_LIBS, FUNC_SDC, PLATFORM_DIR) from the environment.
+# The database comes from CHECK_ODB or openroad -db, a routed one's parasitics
+# from CHECK_SPEF, and the flow's settings (SS_LIBS, FUNC_SDC, PLATFORM_DIR)
+# from the environment.
 
 set skew_limit_fraction 0.10
+set report_name clock_tree.txt
+if {[info exists ::env(CHECK_REPORT_NAME)] && $::env(CHECK_REPORT_NAME) ne ""} {
+  set report_name $::env(CHECK_REPORT_NAME)
+}
 
 proc fail_to_run {message} {
   puts "report_clock_tree: cannot run: $message"
@@ -56,7 +61,8 @@ set ::clock_tree_built 1
 source [setting FUNC_SDC]
 set_propagated_clock [all_clocks]
 
-# Routed wires are extracted, else the placement gives the estimate
+# A routed database is timed with its SPEF. Extraction in this session read the
+# clock arrivals about 110 ps early on the final database, so it is not offered.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -64,16 +70,17 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed && [info exists ::env(RCX_RULES)] && [file isfile $::env(RCX_RULES)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set parasitics "extracted from the routed wires"
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file isfile $::env(CHECK_SPEF)]} {
+    fail_to_run "SPEF $::env(CHECK_SPEF) is missing"
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "read from $::env(CHECK_SPEF)"
+} elseif {$routed} {
+  fail_to_run "the database is routed: name its SPEF in CHECK_SPEF"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
-  if {$routed} {
-    append parasitics ", although routed, because RCX_RULES names no file"
-  }
 }
 
 # ============================================================================
@@ -138,7 +145,7 @@ proc number {value} {
 }
 
 set lines {}
-lappend lines "# clock_tree.txt : clock tree at SS, written by scripts/report_clock_tree.tcl"
+lappend lines "# $report_name : clock tree at SS, written by scripts/report_clock_tree.tcl"
 lappend lines "database   $odb"
 lappend lines "parasitics $parasitics"
 lappend lines "Arrivals are the late rising-edge arrivals at the clock pins, in ps, with the SDC's derate."
@@ -235,7 +242,7 @@ if {[info exists ::env(CHECK_REPORT_DIR)] && $::env(CHECK_REPORT_DIR) ne ""} {
   set report_dir $::env(CHECK_REPORT_DIR)
 }
 file mkdir $report_dir
-set channel [open $report_dir/clock_tree.txt w]
+set channel [open $report_dir/$report_name w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]

@@ -55,7 +55,7 @@ The sign-off's standing bars and the project's own checks are given in the follo
 | recorded figures | within 2% of runs/signoff.csv | all 16 items within | release-1.0 |
 | outline | frozen at 198.72 x 99.36 um | frozen die, synthesized cells and macros 58.3% of the core (sized for 54% at freeze) | window-cap-place |
 | routed utilization | reported | 68.1% of the core | release-1.0 |
-| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 50.1 ps, measured on the clock-tree stage's database with placement parasitics | release-1.0, `make report-clock-tree` |
+| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 47.9 ps on the routed block with its SPEF, mean arrival 312.4 ps at SS (50.1 ps at the clock-tree stage) | release-1.0, `make report-clock-tree` (section 2) |
 | scan chains | 8, lengths within 4 flops | 8 chains of 1,375 or 1,376 flops, each shifted correctly through the final netlist | release-1.0 |
 | reset, four-state | no control output unknown | none unknown | release-1.0 |
 | SLVT share | at most 32% of cells | 0% (LVT 5.25%) | release-1.0 |
@@ -82,13 +82,18 @@ then setup and hold in func, then a threshold swap that leaves the wires as they
 `LANES_PER_ENGINE` is 1, set from the trial synthesis (runs/sizing.rst). Flat timing across a hierarchy does
 not apply, because the block is flat.
 
+Two changes follow v1.0 on main and leave the layout as it is. `make report-clock-tree` now also reads
+the routed block with final.spef, and its figures on release-1.0's build are in section 1
+(runs/release-1.0/clock_tree_routed.txt). `make own-checks-bad` fails it on a SPEF whose one clock leaf
+carries 60 times its capacitance. The views' rebuild rule names constraints/shift.sdc, and the views built
+again under it on release-1.0's build equal those of run window-cap-signoff, but for the date line of each
+SPEF. These close items 5 and 7 of doc/release.rst section 6.
+
 Open items and known limits are listed in doc/release.rst sections 5 and 6. In short:
 
 - The ECO's func round routes the whole block again (3,771 s in run release-1.0). Routing only the changed
   nets, with DRT-1231 retried, left 1,069 markers where new cells sit under kept wires
   (runs/eco-incremental.rst section 6).
-- `make report-clock-tree` measures skew and insertion delay at the clock-tree stage, not on the routed
-  and extracted block, where only the sign-off's port skew and clock slew apply.
 - The macro timing views are typical only, so paths through the macros, their power and the IR drop are
   estimates.
 - A dense doublet issues about 0.55 quadruplets a cycle, because each further block pair takes 13 cycles of
@@ -123,7 +128,7 @@ are given in the following table.
 | `make views` | hand-off views: abstract LEF, Liberty at SS and FF with a min-analysis file each, netlist, SPEF, SDC (doc/integration.rst section 9) |
 | `make check-views` | reads the views back and compares every port's slack with the routed block's at SS and FF |
 | `make picture` | the picture above, from the final database |
-| `make own-checks` | scan shift, four-state reset, Vt count, clock tree, bit-slice report and views read-back on the built layout |
+| `make own-checks` | scan shift, four-state reset, Vt count, clock tree at the tree stage and routed, bit-slice report and views read-back on the built layout |
 | `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `make bitslice-excerpt RUN=NAME` | writes runs/NAME/bitslice.txt from a signed-off build: the bit-slice report's first register of each lane and stage, its verdict, and the worst paths through the bit-slice registers |
