@@ -116,14 +116,17 @@ The limits below are part of the release. Each names the figure that bounds it a
 5. The equivalence proofs hold ``scan_en`` at 0. The chains are checked by the project's shift simulation,
    which passed on all 8 in run release-1.0.
 6. Power comes from a simulation without cell delays, so glitch power is left out.
-7. Branch coverage is 99.5% (run release-1.0). The two branches left are the else of the v-count write
+7. The shift SDC view is a copy of constraints/shift.sdc and sources the sign-off tool's
+   /opt/signoff/sdc.tcl for its port budgets, so the level above needs that file to read it
+   (doc/integration.rst section 9.1). The func SDC view, written by OpenSTA, stands alone.
+8. Branch coverage is 99.5% (run release-1.0). The two branches left are the else of the v-count write
    of a gather engine's result entry (rtl/ut_gather_engine.sv, line 576), which the bench never reaches,
    and the wrap of a gather engine's lane counter (line 667), which ``LANES_PER_ENGINE`` = 1 never takes.
-8. Three mutants survive in run release-1.0, none of which a legal stimulus shows (README.md section 2).
-9. A doublet whose windows hold many hits holds its engine for Nu x Nv + 13 (P - 1) cycles (specification
-   section 4.3), and the hit streams are held meanwhile (doc/integration.rst section 6). The 13 cycles of
-   each later block pair are search, so a 256 x 256 doublet issues 65,536 quadruplets in 119,616 cycles,
-   about 0.55 a cycle, although its fit lane could take one a cycle.
+9. Three mutants survive in run release-1.0, none of which a legal stimulus shows (README.md section 2).
+10. A doublet whose windows hold many hits holds its engine for Nu x Nv + 13 (P - 1) cycles (specification
+    section 4.3), and the hit streams are held meanwhile (doc/integration.rst section 6). The 13 cycles of
+    each later block pair are search, so a 256 x 256 doublet issues 65,536 quadruplets in 119,616 cycles,
+    about 0.55 a cycle, although its fit lane could take one a cycle.
 
 6. Open items
 =============
