@@ -22,7 +22,7 @@ LANES_PER_ENGINE    all cells     logic cells   flops       area (um2)   macros
 ==================  ============  ============  ==========  ===========  ==========
 
 A lane costs about 9,500 cells after synthesis, and the rest of the slice about 36,000. Three lanes per engine
-would give about 93,000. The value 1 is nearest the plan, and its placed database holds 53,425 cells
+would give about 93,000. The value 1 is nearest the plan, and its placed database holds 53,432 cells
 (run place-lpe1). ``LANES_PER_ENGINE`` = 1 is therefore set in rtl/ut_pkg.sv and in the model.
 
 3. Effect on throughput

@@ -30,7 +30,7 @@ item                                       commit 19bc250  first pass      terms
 =========================================  ==============  ==============  ==============
 synthesized cells                          54,925          61,518          61,864
 synthesized area (um2, macros apart)       7,199           8,057           8,063
-utilization at the floorplan               53.8%           58.3%           58.3%
+utilization at the floorplan               53.8%           58.3%           58.37%
 setup after the clock tree (SS)            +14.48 ps       +0.32 ps        +15.99 ps
 setup after global route (SS)              +7.30 ps        -8.77 ps        +1.29 ps
 worst ``core_clk`` path at global route    +7.30 ps        -8.77 ps        +28.51 ps

@@ -53,7 +53,7 @@ The sign-off's standing bars and the project's own checks are given in the follo
 | coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | release-1.0 |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors in section 2) | release-1.0 |
 | recorded figures | within 2% of runs/signoff.csv | all 16 items within | release-1.0 |
-| outline | frozen at 198.72 x 99.36 um | frozen die, synthesized cells and macros 58.3% of the core (sized for 54% at freeze) | window-cap-place |
+| outline | frozen at 198.72 x 99.36 um | frozen die, synthesized cells and macros 58.37% of the core (sized for 54% at freeze) | window-cap-place |
 | routed utilization | reported | 68.1% of the core | release-1.0 |
 | `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 47.9 ps on the routed block with its SPEF, mean arrival 312.4 ps at SS (50.1 ps at the clock-tree stage) | release-1.0, `make report-clock-tree` (section 2) |
 | scan chains | 8, lengths within 4 flops | 8 chains of 1,375 or 1,376 flops, each shifted correctly through the final netlist | release-1.0 |
