@@ -92,7 +92,7 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
 # prerequisites, so these targets rebuild no stage.
 BAD_DIR      := $(BUILD_DIR)/own-checks-bad
 BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
-BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares
 
 BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
 BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
@@ -104,6 +104,7 @@ vt_mix_VERDICT     := --verdict VT_MIX
 clock_tree_VERDICT := --verdict CLOCK_TREE
 bitslice_VERDICT   := --verdict BITSLICE
 views_VERDICT      := --verdict VIEWS
+spares_VERDICT     := --verdict SPARES
 floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
 
 # $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
@@ -192,6 +193,15 @@ bad-floorplan:
 	  $(call expect,floorplan,crowded,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	DIE_HEIGHT=95.04 \
 	  $(call expect,floorplan,other_outline,fail) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+bad-spares:
+	@$(call spoil,spares,$(BAD_GOOD_ODB),$(BAD_DIR)/spares/floating.odb)
+	@status=0; \
+	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/spares/good \
+	  $(call expect,spares,good,verdict) $(OPENROAD) scripts/report_spares.tcl || status=1; \
+	CHECK_ODB=$(BAD_DIR)/spares/floating.odb CHECK_REPORT_DIR=$(BAD_DIR)/spares/floating \
+	  $(call expect,spares,floating,fail) $(OPENROAD) scripts/report_spares.tcl || status=1; \
 	exit $$status
 
 # The FF views against the flat table of make check-views: the SS views in

@@ -18,9 +18,12 @@ export CLOCK_WIRE_LAYER := M5
 # ============================================================================
 export SCAN_CHAINS      := 8
 export SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_R
+# Chain whose tail holds the apb_clk flops behind the lockup latch
+export SCAN_APB_CHAIN   := 2
+export SCAN_PLACED_CHAIN_FILE := $(RESULT_DIR)/scan_chains_placed.txt
 export SCAN_CHAIN_FILE  := $(RESULT_DIR)/scan_chains.txt
 
-scan_stitch_SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(BUFFER_CELL) $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS) \
+scan_stitch_SETTINGS = $(SCAN_CHAINS) $(SCAN_APB_CHAIN) $(SCAN_LOCKUP_CELL) $(BUFFER_CELL) $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS) \
                        $(CLOCK_WIRE_LAYER)
 
 $(STAMP_DIR)/scan_stitch.stamp: $(PLACED_ODB) $(FUNC_SDC) flow/scan_stitch.tcl flow/common_be.tcl
@@ -29,7 +32,7 @@ $(RESULT_DIR)/scan_stitch.odb: $(STAMP_DIR)/scan_stitch.stamp
 	@mkdir -p $(BACKEND_LOG_DIR)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/scan_stitch.log
 
-$(SCAN_CHAIN_FILE): $(RESULT_DIR)/scan_stitch.odb
+$(SCAN_PLACED_CHAIN_FILE): $(RESULT_DIR)/scan_stitch.odb
 
 scan_stitch: $(RESULT_DIR)/scan_stitch.odb
 
@@ -54,6 +57,10 @@ export CTS_ROOT_DELAY_CELL     := BUFx4_ASAP7_75t_L
 export APB_LATENCY_TOLERANCE   := 10
 export APB_LATENCY_MAX_BUFFERS := 40
 
+# Chains are reordered once the tree is built. A stitch's capture flop is
+# clocked at most this many ps after its launch flop at FF.
+export SCAN_ORDER_WINDOW := 2.0
+
 # Clock buffers ahead of a register that misses setup: the most for one
 # register, and the delay (ps) that one is reckoned to add
 export USEFUL_SKEW_MAX  := 2
@@ -68,16 +75,23 @@ export PORT_BUFFER_CELL := BUFx4_ASAP7_75t_R
 export BACKEND_SETUP_MARGIN := 30
 export BACKEND_HOLD_MARGIN  := 12
 
+# Delay cells that hold repair may use. Synthesis and every other repair
+# keep them barred by DONT_USE_CELLS.
+export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 cts_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(MACRO_GATE_CELL) $(MACRO_CLOCK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
                $(CTS_ROOT_DELAY_CELL) $(APB_LATENCY_TOLERANCE) $(APB_LATENCY_MAX_BUFFERS) $(PORT_BUFFER_CELL) \
-               $(USEFUL_SKEW_MAX) $(USEFUL_SKEW_STEP) \
+               $(USEFUL_SKEW_MAX) $(USEFUL_SKEW_STEP) $(SCAN_ORDER_WINDOW) \
                $(BACKEND_SETUP_MARGIN) $(BACKEND_HOLD_MARGIN) $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS) \
-               $(CLOCK_WIRE_LAYER) $(DONT_USE_CELLS)
+               $(CLOCK_WIRE_LAYER) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS)
 
-$(STAMP_DIR)/cts.stamp: $(RESULT_DIR)/scan_stitch.odb $(FUNC_SDC) flow/cts.tcl flow/common_be.tcl
+$(STAMP_DIR)/cts.stamp: $(RESULT_DIR)/scan_stitch.odb $(SCAN_PLACED_CHAIN_FILE) $(FUNC_SDC) flow/cts.tcl \
+                        flow/scan_order.tcl flow/common_be.tcl
 
 $(RESULT_DIR)/cts.odb: $(STAMP_DIR)/cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/cts.log
+
+$(SCAN_CHAIN_FILE): $(RESULT_DIR)/cts.odb
 
 cts: $(RESULT_DIR)/cts.odb
 
@@ -100,9 +114,13 @@ export BACKEND_CAP_MARGIN    := 10
 # 3 ps that nine hold paths in ten lost from global to detailed route (run
 # eco-patch). Buffers are cheap here and cost a route in the ECO.
 export GROUTE_HOLD_MARGIN    := 23
+# Share of the paths with setup slack at SS that are downsized before hold
+# repair, in percent
+export POWER_RECOVER_PERCENT := 100
 
 groute_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) \
-                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(GROUTE_HOLD_MARGIN) $(cts_SETTINGS)
+                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(GROUTE_HOLD_MARGIN) $(POWER_RECOVER_PERCENT) \
+                  $(cts_SETTINGS)
 
 $(STAMP_DIR)/groute.stamp: $(RESULT_DIR)/cts.odb $(FUNC_SDC) flow/groute.tcl flow/common_be.tcl
 

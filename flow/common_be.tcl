@@ -62,6 +62,27 @@ proc read_input_parasitics {spef constraints} {
   read_spef -corner ff $spef
 }
 
+# Hold repair alone may use the delay cells. A delay cell takes the place of
+# a string of buffers but drives short loads only, so slew is repaired after
+# the last hold round. The tool takes one delay cell for every path, and at SS
+# it costs about 100 ps of setup, so paths that cannot afford it are repaired
+# with buffers in a second pass.
+proc repair_hold {margin args} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$args
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$args
+}
+
+# Downsizes cells on paths with setup slack at SS. Synchronizer flops keep
+# their size.
+proc recover_power {percent} {
+  set synchronizers [get_cells -quiet -hierarchical *sync*stage*]
+  set_dont_touch $synchronizers
+  repair_timing -recover_power $percent -setup_margin $::env(BACKEND_SETUP_MARGIN) -verbose
+  unset_dont_touch $synchronizers
+}
+
 # Worst and total negative slack, setup at SS and hold at FF
 proc report_slack {stage} {
   set lines {}

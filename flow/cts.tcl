@@ -330,7 +330,14 @@ estimate_parasitics -placement
 # The port budgets count from the mean arrival of the built tree
 read_constraints 1
 estimate_parasitics -placement
+
+# ============================================================================
+# Scan order
+# ============================================================================
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
 set lines [report_slack tree]
+lappend lines {*}$order_lines
 
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
 
@@ -401,7 +408,7 @@ dict for {name count} $skewed {
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) -verbose
+repair_hold $::env(BACKEND_HOLD_MARGIN) -verbose
 
 detailed_placement
 check_placement

@@ -17,13 +17,19 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 
 # global_connect passes over dont-touch cells, which left the APB clock's
-# delay buffers without supply pins. No repair follows, so the mark goes.
+# delay buffers without supply pins. The mark is lifted around it and set
+# again, so that the spare cells keep it in the final database.
+set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
+    lappend kept $inst
   }
 }
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 set unconnected {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

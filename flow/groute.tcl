@@ -43,7 +43,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) -verbose
+lappend lines {*}[report_slack setup]
+recover_power $::env(POWER_RECOVER_PERCENT)
+lappend lines {*}[report_slack power]
+repair_hold $::env(GROUTE_HOLD_MARGIN) -verbose
+repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -135,14 +135,30 @@ export SLEW_MARGIN  := 10
 export CAP_MARGIN   := 10
 export SETUP_MARGIN := 0
 
-repair_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(PHYS_LIBS) $(DONT_USE_CELLS)
+# Spare gates per hundred synthesized cells, in groups of one gate of each
+# master with one tie, and one spare scan flop with every second group. The
+# kit has no MUX2, and its x1p* and xp* sizes are barred.
+export SPARE_GATE_PERCENT     := 1
+export SPARE_GATE_MASTERS     := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                                 AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+export SPARE_FLOP_CELL        := SDFHx1_ASAP7_75t_R
+export SPARE_GROUPS_PER_FLOP  := 2
+# Clearance between a spare group's first cell and a bit-slice column, in um
+export SPARE_COLUMN_CLEARANCE := 1.0
+export SPARE_LIST             := $(RESULT_DIR)/spare_cells.csv
 
-$(STAMP_DIR)/repair.stamp: $(RESULT_DIR)/global_place.odb flow/repair.tcl $(SDC_FILE)
+repair_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(PHYS_LIBS) $(DONT_USE_CELLS) \
+                  $(SPARE_GATE_PERCENT) $(SPARE_GATE_MASTERS) $(SPARE_FLOP_CELL) $(SPARE_GROUPS_PER_FLOP) \
+                  $(SPARE_COLUMN_CLEARANCE) $(TIELO_CELL)
+
+$(STAMP_DIR)/repair.stamp: $(RESULT_DIR)/global_place.odb flow/repair.tcl flow/spares.tcl $(SDC_FILE) $(SYNTH_STAT)
 
 export PLACED_ODB := $(RESULT_DIR)/placed.odb
 
 $(PLACED_ODB): $(STAMP_DIR)/repair.stamp
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(PHYS_LOG_DIR)/repair.log
+
+$(SPARE_LIST): $(PLACED_ODB)
 
 repair: $(PLACED_ODB)
 
@@ -172,3 +188,17 @@ check-floorplan: $(PLACED_ODB)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PHYS_LOG_DIR)/check_floorplan.log
 
 .PHONY: check-floorplan
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Any database from placement on, as in make report-spares SPARES_ODB=FILE.
+# Its report goes to reports/spares_NAME.txt, after the database's name.
+SPARES_ODB ?= $(PLACED_ODB)
+
+report-spares: $(SPARES_ODB) $(SPARE_LIST)
+	@mkdir -p $(PHYS_LOG_DIR)
+	CHECK_ODB=$(SPARES_ODB) $(OPENROAD) scripts/report_spares.tcl 2>&1 \
+	  | tee $(PHYS_LOG_DIR)/report_spares_$(basename $(notdir $(SPARES_ODB))).log
+
+.PHONY: report-spares

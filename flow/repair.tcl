@@ -36,6 +36,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # Legalization
 # ============================================================================
 detailed_placement
+
+# Spare cells go in among the legal cells and are legalized again
+source [file dirname [info script]]/spares.tcl
+
 optimize_mirroring
 check_placement -verbose
 

@@ -186,6 +186,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set apb_chain $chain
   }
 }
+# The sign-off's crossing rules name the scan_out pin behind the apb_clk flops
+if {$apb_chain != $::env(SCAN_APB_CHAIN)} {
+  error "scan_stitch: the apb_clk flops lie nearest chain $apb_chain, not chain $::env(SCAN_APB_CHAIN)"
+}
 
 set targets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -586,8 +590,8 @@ check_placement
 # ============================================================================
 # Reports
 # ============================================================================
-set chain_file [open $::env(SCAN_CHAIN_FILE) w]
-puts $chain_file "# scan_chains.txt : scan chain order, written by flow/scan_stitch.tcl"
+set chain_file [open $::env(SCAN_PLACED_CHAIN_FILE) w]
+puts $chain_file "# scan_chains_placed.txt : scan chain order by placement, written by flow/scan_stitch.tcl"
 puts $chain_file "# Position 0 takes scan_in\[chain\], the last position drives scan_out\[chain\]."
 puts $chain_file "# Every flop shifts its inverted QN, so each position inverts the data."
 puts $chain_file "# The lockup latch scan_lockup sits in chain $apb_chain ahead of position [expr {[llength [lindex $chains $apb_chain]] - $apb_total}]."

@@ -184,6 +184,44 @@ proc spoil_floorplan {block} {
 }
 
 # ============================================================================
+# Spare gate with a floating input
+# ============================================================================
+# The first spare AOI22 of the list loses the net on its first input. Its own
+# and the net's dont_touch marks are lifted for the edit and set back.
+proc spoil_spares {block} {
+  set list_path [setting SPARE_LIST]
+  set channel [open $list_path]
+  gets $channel
+  set name ""
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] instance unit group kind
+    if {$kind eq "aoi22"} {
+      set name $instance
+      break
+    }
+  }
+  close $channel
+  if {$name eq ""} {
+    error "make_bad_inputs: no spare AOI22 in $list_path"
+  }
+
+  set inst [find_plain $block $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set net_mark [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $net_mark
+    $inst setDoNotTouch 1
+    puts "make_bad_inputs: $name/[[$iterm getMTerm] getName] taken off [$net getName]"
+    return
+  }
+  error "make_bad_inputs: $name has no connected input"
+}
+
+# ============================================================================
 # Edit and write
 # ============================================================================
 set case   [setting BAD_CASE]
@@ -204,6 +242,7 @@ if {$case eq "netlist"} {
     root      { spoil_clock_root $block }
     bitslice  { spoil_bitslice $block }
     floorplan { spoil_floorplan $block }
+    spares    { spoil_spares $block }
     default   { error "make_bad_inputs: no case $case" }
   }
   write_db $target
