@@ -44,8 +44,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
 lappend lines {*}[report_slack setup]
+
+# Slew and setup are repaired again after downsizing. In the first trial the
+# only slew repair after hold rebuilt the trees of two nets and lost 15 ps
+# of setup.
 recover_power $::env(POWER_RECOVER_PERCENT)
+repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
 lappend lines {*}[report_slack power]
+
 repair_hold $::env(GROUTE_HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 global_route -start_incremental
