@@ -110,16 +110,22 @@ export ROUTING_ADJUSTMENTS   := M2 0.45 M3 0.35 M4-$(MAX_ROUTING_LAYER) 0.25
 export CONGESTION_ITERATIONS := 100
 export BACKEND_SLEW_MARGIN   := 10
 export BACKEND_CAP_MARGIN    := 10
-# Hold margin of the repair after global route, in ps: the ECO's 20 ps and
-# 3 ps that nine hold paths in ten lost from global to detailed route (run
-# eco-patch). Buffers are cheap here and cost a route in the ECO.
-export GROUTE_HOLD_MARGIN    := 23
+# Hold margins of the repair after global route, in ps: the ECO's margin and
+# the hold that each class loses from global to detailed route, the 99th
+# percentile on release 1.0's layout rounded up (3.7 ps on scan and
+# functional inputs, 8.6 ps on macro pins, run hold-baseline)
+export HOLD_ROUTE_LOSS          := 4
+export MACRO_HOLD_ROUTE_LOSS    := 9
+export GROUTE_HOLD_MARGIN       ?= $(shell echo $$(($(ECO_HOLD_MARGIN) + $(HOLD_ROUTE_LOSS))))
+export GROUTE_MACRO_HOLD_MARGIN ?= $(shell echo $$(($(ECO_HOLD_MARGIN) + $(MACRO_HOLD_ROUTE_LOSS))))
+
 # Share of the paths with setup slack at SS that are downsized before hold
 # repair, in percent
 export POWER_RECOVER_PERCENT := 100
 
 groute_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) \
-                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(GROUTE_HOLD_MARGIN) $(POWER_RECOVER_PERCENT) \
+                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(GROUTE_HOLD_MARGIN) $(GROUTE_MACRO_HOLD_MARGIN) \
+                  $(POWER_RECOVER_PERCENT) \
                   $(cts_SETTINGS)
 
 $(STAMP_DIR)/groute.stamp: $(RESULT_DIR)/cts.odb $(FUNC_SDC) flow/groute.tcl flow/common_be.tcl

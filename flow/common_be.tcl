@@ -74,6 +74,48 @@ proc repair_hold {margin args} {
   repair_timing -hold -hold_margin $margin -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$args
 }
 
+# Clock pins of the macros. Their data pins lose more hold from global to
+# detailed route than the registers' pins do.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "macro_clock_pins: no macro has a clock pin"
+  }
+  return $pins
+}
+
+# Repairs hold with a margin for the registers and a larger one for the
+# macros. The difference is held as extra hold uncertainty on the macros'
+# clock pins during the repair only.
+proc repair_hold_by_class {margin macro_margin args} {
+  set pins [macro_clock_pins]
+  set extra [expr {$macro_margin - $margin}]
+
+  # A pin's uncertainty replaces its clock's, so it is the SDC's plus the
+  # difference
+  set channel [open $::env(FUNC_SDC)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+)\s+\[all_clocks\]} $text -> uncertainty]} {
+    error "repair_hold_by_class: no hold uncertainty on all clocks in $::env(FUNC_SDC)"
+  }
+  if {$extra > 0} {
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+  }
+  repair_hold $margin {*}$args
+  if {$extra > 0} {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # Downsizes cells on paths with setup slack at SS. Synchronizer flops keep
 # their size.
 proc recover_power {percent} {

@@ -53,7 +53,7 @@ repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEN
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -skip_buffer_removal -verbose
 lappend lines {*}[report_slack power]
 
-repair_hold $::env(GROUTE_HOLD_MARGIN) -verbose
+repair_hold_by_class $::env(GROUTE_HOLD_MARGIN) $::env(GROUTE_MACRO_HOLD_MARGIN) -verbose
 repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
