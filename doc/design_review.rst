@@ -271,3 +271,43 @@ They are given in the following table, each with its outcome and the test or run
      - editorial
      - Table added in specification 2.3.
      - no test, text only
+
+4. Review of release 1.1
+========================
+
+The plan of release 1.1 was reviewed before its flow changes, by working cases through release 1.0's
+layout and records. Its cases are given in the following table, each with its outcome and the run or
+check that closes it. Release 1.1 has not yet had a full build, so the table says where a case is still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - closed by
+   * - H1
+     - A stitch's hold slack is the launch flop's clock arrival less the capture flop's, plus the
+       clock-to-output and wire delay, less the SI hold time and the 8 ps uncertainty. Chains stitched by
+       placement alone turn that skew against hold on about 800 stitches (up to 22 ps at FF), and most of
+       the 2,154 endpoints that needed repair after route were SI pins.
+     - serious
+     - flow/scan_order.tcl reorders each chain after the tree, latest FF arrival first, nearest unit next
+       within a 2 ps window. Only the stitch into each chain's fixed last flop can be later.
+     - run groute-order: 809 stitches more than 2 ps late before, 8 after; hold cells at global route
+       6,652 to 3,834 with the delay cells. The margin now decides most of the rest (open, see H3).
+   * - H2
+     - A reorder by arrival can put a synchronizer's second stage ahead of its first, end a chain on a
+       datapath flop, or move the APB flops off chain 2, which the crossing rule for ``scan_out[2]``
+       assumes.
+     - serious
+     - Synchronizers stay whole with the first stage ahead, each chain keeps its last flop (one that the
+       reset decides, or the APB tail behind the lockup latch), and both scripts stop unless the APB flops
+       are the tail of chain 2 (``SCAN_APB_CHAIN``). The reordered chains are traced and checked in
+       flow/scan_order.tcl.
+     - run groute-order: scan-shift simulation on all eight chains and the four-state reset simulation
+       on the reordered tree-stage netlist, both passed. The sign-off's crossings check on a reordered
+       layout has not run (open).

@@ -277,10 +277,25 @@ pin, at most two. In run route-ports the ready registers of ingest 0 and 3 each 
 input paths carry the port budget of 580 ps and the port buffer. Since the ingest's ready terms are kept
 as nets (run window-cap-place), no register has needed one.
 
-The margins follow run route-ndr, which lost 35 ps of setup on the intake's ty paths and 8 ps of hold on
-macro write data between global route and the extracted layout. The repair after global route holds
-23 ps of hold, the ECO's 20 ps plus 3 ps, because nine hold paths in ten lost less than 3 ps from global to
-detailed route (run eco-patch).
+The setup margin follows run route-ndr, which lost 35 ps of setup on the intake's ty paths between global
+route and the extracted layout. The hold margin of the repair after global route is the ECO's margin plus
+the hold that an endpoint of its class loses from global to detailed route. Run hold-baseline measured
+that loss on every endpoint of release 1.0's layout, and the following table gives it for the endpoints
+under 30 ps at global route, with the margins that follow from the 99th percentile rounded up.
+
+==================  =========  ==========  ==========  ==========  ==============================
+class               endpoints  90th pct.   99th pct.   worst       margin at global route
+==================  =========  ==========  ==========  ==========  ==============================
+scan inputs         5,535      2.03 ps     3.72 ps     6.80 ps     ECO margin + 4 ps
+functional inputs   345        1.45 ps     3.58 ps     4.27 ps     ECO margin + 4 ps
+macro pins          117        6.66 ps     8.63 ps     10.23 ps    ECO margin + 9 ps
+==================  =========  ==========  ==========  ==========  ==============================
+
+With the ECO's 20 ps the margins are 24 ps (``GROUTE_HOLD_MARGIN``) and 29 ps for the macro pins
+(``GROUTE_MACRO_HOLD_MARGIN``), which the repair holds as extra hold uncertainty on the macros' clock pins.
+Hold repair may use the HB delay cells, which synthesis and every other repair leave alone. The tool takes
+HB4xp67 (about 38 ps at FF), and a second pass with buffers repairs the paths whose setup cannot afford it.
+Slew is repaired after the last hold round.
 
 The ECO stage (flow/eco.tcl) then runs twice on the routed database, first for hold in shift mode, whose
 scan paths the func-mode repairs never see, and then for setup and hold in func. Both rounds repair hold to
