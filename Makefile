@@ -67,6 +67,25 @@ report-clock-tree: $(RESULT_DIR)/cts.odb $(FINAL_ODB)
 check-bitslice: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_bitslice.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/check_bitslice.log
 
+# Power at TT on the activity of the sign-off's workload run, leakage at SS,
+# one session a corner. POWER_ACTIVITY=none takes the SDC's clocks instead.
+POWER_ODB           ?= $(FINAL_ODB)
+POWER_SPEF          ?= $(RESULT_DIR)/final.spef
+POWER_ACTIVITY      ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
+POWER_ANNOTATED_MIN := 95
+# Each macro's power beyond its Liberty, in mW, from the specification's limits
+POWER_MACRO_MW      := $(shell python3 -c 'import tomllib; macros = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))["power"]["macro_mw"]; \
+                         print(*(f"{name} {milliwatts}" for name, milliwatts in macros.items()))')
+power_inputs = POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ANNOTATED_MIN=$(POWER_ANNOTATED_MIN) \
+               POWER_MACRO_MW='$(POWER_MACRO_MW)'
+
+report-power: $(FINAL_ODB)
+	@mkdir -p $(BACKEND_LOG_DIR)
+	$(power_inputs) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT_DIR=$(RESULT_DIR)/reports POWER_CORNER=ss \
+	  $(OPENROAD) scripts/report_power.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_power_ss.log
+	$(power_inputs) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT_DIR=$(RESULT_DIR)/reports POWER_CORNER=tt \
+	  $(OPENROAD) scripts/report_power.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_power.log
+
 # Each corner's flat side runs in a session of its own before its model side
 $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)): check-views-%: views
 	@mkdir -p $(BACKEND_LOG_DIR)
@@ -80,7 +99,7 @@ check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
 
 own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views
 
-.PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views own-checks \
+.PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice report-power check-views own-checks \
         $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
 
 # ============================================================================
@@ -92,7 +111,7 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
 # prerequisites, so these targets rebuild no stage.
 BAD_DIR      := $(BUILD_DIR)/own-checks-bad
 BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
-BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares power
 
 BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
 BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
@@ -105,6 +124,7 @@ clock_tree_VERDICT := --verdict CLOCK_TREE
 bitslice_VERDICT   := --verdict BITSLICE
 views_VERDICT      := --verdict VIEWS
 spares_VERDICT     := --verdict SPARES
+power_VERDICT      := --verdict POWER_REPORT
 floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
 
 # $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
@@ -226,6 +246,22 @@ bad-views:
 	  $(call expect,views,longest_for_min,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
 	$(call view_check,no_pin) CHECK_VIEW_LEF=$(BAD_DIR)/views/no_pin.lef \
 	  $(call expect,views,no_pin,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	exit $$status
+
+# The SS session on the final database, with the sign-off's activity and
+# with a copy that lacks every pin of the engines and lanes, about a sixth
+# of the block
+power_check = $(power_inputs) POWER_CORNER=ss POWER_REPORT_DIR=$(BAD_DIR)/power/$(1) POWER_ACTIVITY=$(2)
+
+bad-power:
+	@mkdir -p $(BAD_DIR)/power
+	@test -s $(POWER_ACTIVITY) || { echo "bad-power: $(POWER_ACTIVITY) is missing"; exit 1; }
+	@sed -E '/::so::activity\((g_engine|g_lane)/d' $(POWER_ACTIVITY) > $(BAD_DIR)/power/no_units.tcl
+	@status=0; \
+	$(call power_check,good,$(POWER_ACTIVITY)) \
+	  $(call expect,power,good,verdict) $(OPENROAD) scripts/report_power.tcl || status=1; \
+	$(call power_check,no_units,$(BAD_DIR)/power/no_units.tcl) \
+	  $(call expect,power,no_units,fail) $(OPENROAD) scripts/report_power.tcl || status=1; \
 	exit $$status
 
 # Every case runs, and the verdicts of all of them are listed at the end

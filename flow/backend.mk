@@ -210,18 +210,44 @@ eco: $(RESULT_DIR)/eco.odb
 # ============================================================================
 # Threshold swap
 # ============================================================================
-# RVT to LVT on the paths under the setup margin at SS, each swap kept only
-# while every hold path through it stays above the hold margin at FF
-export VT_SWAP_PASSES := 4
+# Thresholds only, after the last ECO, so cells, places and wires stay. RVT
+# goes to LVT on the paths under the setup margin at SS, and LVT or SLVT goes
+# back to RVT where every path through the cell clears that margin by
+# VT_RECOVER_SLACK (ps). A swap stays only while setup at SS and hold at FF
+# keep their margins in both modes. A session holds one SDC, so a shift-mode
+# screen comes first, then the swaps in func mode, then a shift-mode check.
+# A swap that the check gives back is held, and the swaps run again.
+export VT_SWAP_PASSES      := 4
+export VT_RECOVER_SLACK    := 60
+export VT_SHIFT_HOLD_GUARD := 10
+VT_SWAP_ROUNDS             := 3
 
-eco_vt_SETTINGS = $(BACKEND_SETUP_MARGIN) $(BACKEND_HOLD_MARGIN) $(VT_SWAP_PASSES) $(FILL_CELLS) \
-                  $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS)
+export ECO_VT_SPEF  := $(RESULT_DIR)/eco.spef
+export ECO_VT_HELD  := $(RESULT_DIR)/eco_vt_held.txt
+export ECO_VT_SWAPS := $(RESULT_DIR)/eco_vt_swaps.txt
+ECO_VT_SWAP_ODB     := $(RESULT_DIR)/eco_vt_swap.odb
 
-$(STAMP_DIR)/eco_vt.stamp: $(RESULT_DIR)/eco.odb $(RESULT_DIR)/eco.spef $(FUNC_SDC) flow/eco_vt.tcl flow/common_be.tcl
+eco_vt_SETTINGS = $(BACKEND_SETUP_MARGIN) $(BACKEND_HOLD_MARGIN) $(VT_SWAP_PASSES) $(VT_RECOVER_SLACK) \
+                  $(VT_SHIFT_HOLD_GUARD) $(VT_SWAP_ROUNDS) $(FILL_CELLS) $(BACKEND_SS_LIBS) $(BACKEND_FF_LIBS)
+
+$(STAMP_DIR)/eco_vt.stamp: $(RESULT_DIR)/eco.odb $(RESULT_DIR)/eco.spef $(FUNC_SDC) $(SHIFT_SDC) flow/eco_vt.tcl \
+                           flow/common_be.tcl
 
 $(RESULT_DIR)/eco_vt.odb: $(STAMP_DIR)/eco_vt.stamp
-	ECO_VT_INPUT=$(RESULT_DIR)/eco.odb ECO_VT_SPEF=$(RESULT_DIR)/eco.spef ECO_VT_OUTPUT=$@ \
-	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_vt.log
+	rm -f $(ECO_VT_HELD) $(ECO_VT_SWAPS)
+	ECO_VT_STEP=screen ECO_VT_INPUT=$(RESULT_DIR)/eco.odb \
+	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_vt_screen.log
+	for round in $$(seq $(VT_SWAP_ROUNDS)); do \
+	  held=$$(wc -l < $(ECO_VT_HELD)); \
+	  ECO_VT_STEP=swap ECO_VT_INPUT=$(RESULT_DIR)/eco.odb ECO_VT_OUTPUT=$(ECO_VT_SWAP_ODB) \
+	    $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_vt_swap.log; \
+	  ECO_VT_STEP=check ECO_VT_INPUT=$(ECO_VT_SWAP_ODB) ECO_VT_OUTPUT=$@ \
+	    $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/eco_vt.log; \
+	  if [ $$(wc -l < $(ECO_VT_HELD)) -eq $$held ]; then exit 0; fi; \
+	done; \
+	rm -f $@; \
+	echo "eco_vt: the shift-mode check still gave back swaps after $(VT_SWAP_ROUNDS) rounds"; \
+	exit 1
 
 eco_vt: $(RESULT_DIR)/eco_vt.odb
 
