@@ -103,6 +103,63 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
         $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
 
 # ============================================================================
+# Hold repair reports
+# ============================================================================
+# The hold cells of one database, their area and power at TT, then the FF hold
+# slack of every endpoint, each corner in a session of its own. A database
+# without wires and without a SPEF is timed on the estimate of its global
+# route, or of its placement.
+HOLD_ODB            ?= $(FINAL_ODB)
+HOLD_SPEF           ?= $(wildcard $(basename $(HOLD_ODB)).spef)
+HOLD_REPORT_DIR     ?= $(RESULT_DIR)/reports
+HOLD_REPORT_NAME    ?= hold_cells.txt
+HOLD_ACTIVITY       ?=
+HOLD_ACTIVITY_SCOPE ?=
+
+hold_session = CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_REPORT_DIR=$(3) HOLD_REPORT_NAME=$(4) HOLD_CORNER=$(5) \
+                 $(OPENROAD) scripts/report_hold_cells.tcl
+
+report-hold-cells: $(HOLD_ODB)
+	@mkdir -p $(HOLD_REPORT_DIR)
+	HOLD_ACTIVITY=$(HOLD_ACTIVITY) HOLD_ACTIVITY_SCOPE=$(HOLD_ACTIVITY_SCOPE) \
+	  $(call hold_session,$(HOLD_ODB),$(HOLD_SPEF),$(HOLD_REPORT_DIR),$(HOLD_REPORT_NAME),tt) \
+	  > $(HOLD_REPORT_DIR)/$(basename $(HOLD_REPORT_NAME))_tt.log 2>&1 \
+	  || { grep -v '^\[' $(HOLD_REPORT_DIR)/$(basename $(HOLD_REPORT_NAME))_tt.log | tail -5; exit 1; }
+	HOLD_TT_PART=$(HOLD_REPORT_DIR)/$(basename $(HOLD_REPORT_NAME))_tt.txt \
+	  $(call hold_session,$(HOLD_ODB),$(HOLD_SPEF),$(HOLD_REPORT_DIR),$(HOLD_REPORT_NAME),ff) \
+	  2>&1 | tee $(HOLD_REPORT_DIR)/$(basename $(HOLD_REPORT_NAME))_ff.log | grep -v '^\['
+
+# Hold slack at FF from global route to the extracted route, on one netlist,
+# and across the ECO's func round for the endpoints whose fan-in it did not
+# change. The stages' databases are read from SHIFT_INPUT_DIR.
+SHIFT_INPUT_DIR ?= $(RESULT_DIR)
+SHIFT_DIR       ?= $(RESULT_DIR)/reports/hold_shift
+
+hold-shift-route: $(SHIFT_INPUT_DIR)/groute.odb $(SHIFT_INPUT_DIR)/route.odb
+	@mkdir -p $(SHIFT_DIR)
+	$(call hold_session,$(SHIFT_INPUT_DIR)/groute.odb,,$(SHIFT_DIR),groute.txt,ff) > $(SHIFT_DIR)/groute.log 2>&1 \
+	  || { tail -5 $(SHIFT_DIR)/groute.log; exit 1; }
+	$(call hold_session,$(SHIFT_INPUT_DIR)/route.odb,$(SHIFT_INPUT_DIR)/route.spef,$(SHIFT_DIR),route.txt,ff) \
+	  > $(SHIFT_DIR)/route.log 2>&1 || { tail -5 $(SHIFT_DIR)/route.log; exit 1; }
+	python3 scripts/hold_shift.py --before $(SHIFT_DIR)/groute.csv --after $(SHIFT_DIR)/route.csv \
+	  --title "groute.odb (global-route estimate) against route.odb (route.spef)" --out $(SHIFT_DIR)/route_shift.txt
+
+hold-shift-eco: $(SHIFT_INPUT_DIR)/eco_shift.odb $(SHIFT_INPUT_DIR)/eco.odb
+	@mkdir -p $(SHIFT_DIR)
+	$(call hold_session,$(SHIFT_INPUT_DIR)/eco_shift.odb,$(SHIFT_INPUT_DIR)/eco_shift.spef,$(SHIFT_DIR),eco_shift.txt,ff) \
+	  > $(SHIFT_DIR)/eco_shift.log 2>&1 || { tail -5 $(SHIFT_DIR)/eco_shift.log; exit 1; }
+	HOLD_BEFORE_CELLS=$(SHIFT_DIR)/eco_shift_cells.tsv \
+	  $(call hold_session,$(SHIFT_INPUT_DIR)/eco.odb,$(SHIFT_INPUT_DIR)/eco.spef,$(SHIFT_DIR),eco.txt,ff) \
+	  > $(SHIFT_DIR)/eco.log 2>&1 || { tail -5 $(SHIFT_DIR)/eco.log; exit 1; }
+	python3 scripts/hold_shift.py --before $(SHIFT_DIR)/eco_shift.csv --after $(SHIFT_DIR)/eco.csv --skip-marked \
+	  --title "eco_shift.odb (eco_shift.spef) against eco.odb (eco.spef), the func round's full route" \
+	  --out $(SHIFT_DIR)/eco_shift_route.txt
+
+hold-shift: hold-shift-route hold-shift-eco
+
+.PHONY: report-hold-cells hold-shift-route hold-shift-eco hold-shift
+
+# ============================================================================
 # Own checks on spoiled inputs
 # ============================================================================
 # Each case runs one own check, unchanged, on a good input and on copies
@@ -111,7 +168,7 @@ own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bits
 # prerequisites, so these targets rebuild no stage.
 BAD_DIR      := $(BUILD_DIR)/own-checks-bad
 BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
-BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares power
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares power hold-cells
 
 BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
 BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
@@ -125,6 +182,7 @@ bitslice_VERDICT   := --verdict BITSLICE
 views_VERDICT      := --verdict VIEWS
 spares_VERDICT     := --verdict SPARES
 power_VERDICT      := --verdict POWER_REPORT
+hold_cells_VERDICT := --verdict HOLD_CELLS
 floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
 
 # $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
@@ -222,6 +280,16 @@ bad-spares:
 	  $(call expect,spares,good,verdict) $(OPENROAD) scripts/report_spares.tcl || status=1; \
 	CHECK_ODB=$(BAD_DIR)/spares/floating.odb CHECK_REPORT_DIR=$(BAD_DIR)/spares/floating \
 	  $(call expect,spares,floating,fail) $(OPENROAD) scripts/report_spares.tcl || status=1; \
+	exit $$status
+
+# open_hold.odb holds a hold cell whose loads were moved onto its input net
+bad-hold-cells:
+	@$(call spoil,hold_load,$(BAD_GOOD_ODB),$(BAD_DIR)/hold_cells/open_hold.odb)
+	@status=0; \
+	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/hold_cells/good HOLD_CORNER=ff \
+	  $(call expect,hold_cells,good,verdict) $(OPENROAD) scripts/report_hold_cells.tcl || status=1; \
+	CHECK_ODB=$(BAD_DIR)/hold_cells/open_hold.odb CHECK_REPORT_DIR=$(BAD_DIR)/hold_cells/open_hold HOLD_CORNER=ff \
+	  $(call expect,hold_cells,open_hold,fail) $(OPENROAD) scripts/report_hold_cells.tcl || status=1; \
 	exit $$status
 
 # The FF views against the flat table of make check-views: the SS views in

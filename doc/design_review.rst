@@ -311,3 +311,30 @@ open.
      - run groute-order: scan-shift simulation on all eight chains and the four-state reset simulation
        on the reordered tree-stage netlist, both passed. The sign-off's crossings check on a reordered
        layout has not run (open).
+   * - H3
+     - The post-route ECO routes the whole block again, which moves hold on untouched endpoints by
+       several ps, so its margin is 20 ps. A changed-net route reroutes clock leaves beside new SI hold
+       cells, and the router rips up kept nets and clock trunks whatever FIXED or dont_touch say.
+     - serious
+     - New cells off the clock wires, kept nets held as special wires while the changed nets route, then
+       spliced back. The 20 ps margin stays until a patch run has measured the hold change on the
+       endpoints that it did not touch.
+     - Open. The patch route has not landed, so the ECO still routes the whole block and keeps 20 ps.
+       Run groute-order shows what the margin costs: 3,834 hold cells at global route with the margins
+       that follow from 20 ps, 892 with those that follow from 5 ps.
+   * - H4
+     - Downsizing after the post-route ECO, which is the last hold round, changes footprints and needs a
+       route with no hold round after it, and the threshold swap checks func hold at FF only.
+     - serious
+     - Power recovery before detailed route (flow/groute.tcl), where hold repair follows. After the ECO
+       only threshold swaps, each kept while FF hold stays above the margin in both modes, with the shift
+       mode checked in sessions of its own. Clock cells and synchronizers are left alone.
+     - Power recovery ran in run groute-order (2,242 cells resized). The threshold stage has not run on a
+       release 1.1 layout (open).
+   * - H5
+     - The shift SDC view is written once in the SS session, so its port budgets are numbers off by about
+       117 ps at FF (mean clock arrival 292.1 ps at SS, 175.5 ps at FF).
+     - serious
+     - Write the view with OpenSTA after sourcing constraints/shift.sdc, so that its budgets keep their
+       register reference pins, and make the abstract LEF obstruct the whole die.
+     - Open. The view and LEF changes have not landed.

@@ -218,3 +218,23 @@ table.
      - 0
      - 70,536
      - release-1.0.rst
+   * - hold-baseline
+     - 931c9b2
+     - release 1.0 rebuilt to detailed route, hold cells and route loss measured
+     - +5.06
+     - 0
+     - +13.87 (FF)
+     - none
+     - -
+     - 6,652 hold cells
+     - hold-baseline.rst
+   * - groute-order
+     - 898a4a9
+     - global route (reorder, delay cells, spares, margins)
+     - +4.36
+     - 0
+     - +5.89 (FF)
+     - none
+     - -
+     - 3,834 hold cells
+     - groute-order.rst

@@ -222,6 +222,41 @@ proc spoil_spares {block} {
 }
 
 # ============================================================================
+# Hold cell left open
+# ============================================================================
+# The loads of the first hold cell that drives no port move onto its input
+# net, so that the cell still stands and drives nothing
+proc spoil_hold_load {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {[llength [$output getBTerms]] > 0} continue
+    set moved 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+      incr moved
+    }
+    puts "make_bad_inputs: $moved loads of $name moved onto its input net [$input getName]"
+    return
+  }
+  error "make_bad_inputs: no hold cell that drives only cells in [setting BAD_SOURCE]"
+}
+
+# ============================================================================
 # Edit and write
 # ============================================================================
 set case   [setting BAD_CASE]
@@ -243,6 +278,7 @@ if {$case eq "netlist"} {
     bitslice  { spoil_bitslice $block }
     floorplan { spoil_floorplan $block }
     spares    { spoil_spares $block }
+    hold_load { spoil_hold_load $block }
     default   { error "make_bad_inputs: no case $case" }
   }
   write_db $target

@@ -89,7 +89,25 @@ carries 60 times its capacitance. The views' rebuild rule names constraints/shif
 again under it on release-1.0's build equal those of run window-cap-signoff, but for the date line of each
 SPEF. These close items 5 and 7 of doc/release.rst section 6.
 
-Open items and known limits are listed in doc/release.rst sections 5 and 6. In short:
+Release 1.1 is in progress on main and is not signed off. Its flow has not yet been built past global
+route, so every figure in section 1 is still release 1.0's, from commit 931c9b2, and main does not
+rebuild that layout (release 1.0 stays buildable from its commit). Done on main so far:
+
+- Baseline (runs/hold-baseline.rst): `make report-hold-cells` and `make hold-shift` count the hold cells
+  by class and unit and measure the hold lost from global to detailed route. Release 1.0's layout, rebuilt,
+  holds 6,652 hold cells (485 um2) before its ECO, 5,533 of them on scan inputs. Its final layout and the
+  ECO's share are not yet measured.
+- Chains reordered after the tree by FF clock arrival (flow/scan_order.tcl), HB delay cells for hold repair
+  only, power recovery before hold repair, hold margins by class from the measured route loss
+  (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
+  threshold stage that checks hold in both modes and gives back LVT for leakage, and `make report-power`.
+  The last two have not run on a release 1.1 layout. At global route the hold cells fall from 6,652 to 3,834 at release 1.0's margin, and to 892 with the
+  margins that a 5 ps ECO margin would allow (runs/groute-order.rst).
+- Open for 1.1: the ECO that routes only its changed nets (the 20 ps ECO margin stays until it runs), the
+  shift SDC view written by OpenSTA and the whole-die LEF obstruction, a full build, the sign-off and the
+  release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
+
+Open items and known limits of release 1.0 are listed in doc/release.rst sections 5 and 6. In short:
 
 - The ECO's func round routes the whole block again (3,771 s in run release-1.0). Routing only the changed
   nets, with DRT-1231 retried, left 1,069 markers where new cells sit under kept wires
@@ -131,6 +149,10 @@ are given in the following table.
 | `make own-checks` | scan shift, four-state reset, Vt count, clock tree at the tree stage and routed, bit-slice report and views read-back on the built layout |
 | `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
+| `make report-hold-cells HOLD_ODB=FILE` | hold cells by class and unit, their area and TT power, and the FF hold slack of every endpoint by class |
+| `make hold-shift SHIFT_INPUT_DIR=DIR` | hold lost by each endpoint from global to detailed route and across the ECO's route, by class |
+| `make report-spares` | every spare cell with master, place and unit, judged |
+| `make report-power` | power at TT on the workload's activity, leakage at SS and the share of gated flops |
 | `make bitslice-excerpt RUN=NAME` | writes runs/NAME/bitslice.txt from a signed-off build: the bit-slice report's first register of each lane and stage, its verdict, and the worst paths through the bit-slice registers |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
 
