@@ -73,9 +73,10 @@ The tool picks one hold cell for every path (the best delay for its area, HB4xp6
 100 ps of setup at SS. The ingest's input paths from the hit pins cannot afford it, and a second pass with
 the delay cells barred repairs them with BUFx2.
 
-In the order build a slew repair after hold repair rebuilt the buffer trees of two nets and left the
-predictor's partition registers 12.6 ps short of setup. The spares build repairs slew and setup again
-after power recovery and before hold, and ended at +4.36 ps. Power recovery resized 2,242 cells in the
+In the order build power recovery left 88 nets over the slew limit, and the slew repair after hold repair
+(166 buffers on 85 nets) left the predictor's partition registers 12.6 ps short of setup. The spares build
+repairs slew and setup again after power recovery and before hold (168 buffers on 85 nets), and ended at
++4.36 ps. Power recovery resized 2,242 cells in the
 order build and took 0.2 to 0.3% of the cell area.
 
 4. Margins
