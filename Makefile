@@ -73,8 +73,9 @@ POWER_ODB           ?= $(FINAL_ODB)
 POWER_SPEF          ?= $(RESULT_DIR)/final.spef
 POWER_ACTIVITY      ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
 POWER_ANNOTATED_MIN := 95
+
 # Each macro's power beyond its Liberty, in mW, from the specification's limits
-POWER_MACRO_MW      := $(shell python3 -c 'import tomllib; macros = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))["power"]["macro_mw"]; \
+POWER_MACRO_MW       = $(shell python3 -c 'import tomllib; macros = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))["power"]["macro_mw"]; \
                          print(*(f"{name} {milliwatts}" for name, milliwatts in macros.items()))')
 power_inputs = POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ANNOTATED_MIN=$(POWER_ANNOTATED_MIN) \
                POWER_MACRO_MW='$(POWER_MACRO_MW)'

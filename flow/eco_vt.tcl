@@ -214,7 +214,8 @@ if {$step eq "swap"} {
   set lines [list [format "%-6s before  %s  leakage ss %.4f mW" func [mode_slack] [leakage_ss]]]
   set flavours [dict create R 0 L 0 SL 0]
   foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TAP|FILL|DECAP)} $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
       dict incr flavours $flavour
     }
   }

@@ -196,6 +196,11 @@ foreach name $groups {
 # The macros' Liberty leaves out the power of their arrays, which the
 # specification gives for each macro
 set macro_mw [dict create {*}$::env(POWER_MACRO_MW)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![dict exists $macro_mw [[$inst getMaster] getName]]} {
+    fail_to_run "POWER_MACRO_MW gives no power for [[$inst getMaster] getName]"
+  }
+}
 dict for {master milliwatts} $macro_mw {
   set copies 0
   foreach inst [$block getInsts] {
