@@ -87,21 +87,36 @@ report-power: $(FINAL_ODB)
 	$(power_inputs) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT_DIR=$(RESULT_DIR)/reports POWER_CORNER=tt \
 	  $(OPENROAD) scripts/report_power.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/report_power.log
 
-# Each corner's flat side runs in a session of its own before its model side
+# Each side of the check runs in a session of its own. Per corner, the routed
+# block comes before the LEF and Liberty views, and each mode's committed SDC
+# before its SDC view, so make -j can take the corners and modes side by side.
+VIEW_SDC_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,check-views-$(corner)-$(mode)))
+sdc_corner       = $(firstword $(subst -, ,$*))
+sdc_mode         = $(lastword $(subst -, ,$*))
+view_check_side  = VIEW_CORNER=$(1) VIEW_LIBS='$($(1)_VIEW_LIBS)' CHECK_VIEW_SIDE=$(2) \
+                     $(OPENROAD) scripts/check_views.tcl > $(BACKEND_LOG_DIR)/check_views_$(3).log 2>&1
+
 $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)): check-views-%: views
 	@mkdir -p $(BACKEND_LOG_DIR)
-	VIEW_CORNER=$* VIEW_LIBS='$($*_VIEW_LIBS)' CHECK_VIEW_SIDE=flat \
-	  $(OPENROAD) scripts/check_views.tcl > $(BACKEND_LOG_DIR)/check_views_$*_flat.log 2>&1 \
-	  || { tail -3 $(BACKEND_LOG_DIR)/check_views_$*_flat.log; exit 1; }
-	VIEW_CORNER=$* CHECK_VIEW_SIDE=model $(OPENROAD) scripts/check_views.tcl 2>&1 \
-	  | tee $(BACKEND_LOG_DIR)/check_views_$*.log | grep -v '^\[INFO'
+	$(call view_check_side,$*,flat,$*_flat) || { tail -3 $(BACKEND_LOG_DIR)/check_views_$*_flat.log; exit 1; }
+	$(call view_check_side,$*,model,$*) || status=1; \
+	grep -v '^\[INFO' $(BACKEND_LOG_DIR)/check_views_$*.log; \
+	exit $${status:-0}
 
-check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
+$(VIEW_SDC_CHECKS): check-views-%: views
+	@mkdir -p $(BACKEND_LOG_DIR)
+	CHECK_SDC_MODE=$(sdc_mode) $(call view_check_side,$(sdc_corner),constraints,$(sdc_corner)_$(sdc_mode)_constraints) \
+	  || { tail -3 $(BACKEND_LOG_DIR)/check_views_$(sdc_corner)_$(sdc_mode)_constraints.log; exit 1; }
+	CHECK_SDC_MODE=$(sdc_mode) $(call view_check_side,$(sdc_corner),sdc,$(sdc_corner)_$(sdc_mode)) || status=1; \
+	grep -v '^\[INFO' $(BACKEND_LOG_DIR)/check_views_$(sdc_corner)_$(sdc_mode).log; \
+	exit $${status:-0}
+
+check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_CHECKS)
 
 own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views
 
 .PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice report-power check-views own-checks \
-        $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
+        $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_CHECKS)
 
 # ============================================================================
 # Hold repair reports
@@ -293,16 +308,28 @@ bad-hold-cells:
 	  $(call expect,hold_cells,open_hold,fail) $(OPENROAD) scripts/report_hold_cells.tcl || status=1; \
 	exit $$status
 
-# The FF views against the flat table of make check-views: the SS views in
-# their place, the longest-path view read for min analysis, and a LEF that
-# lacks one pin
-BAD_VIEW_FLAT := $(RESULT_DIR)/reports/views/views_ff_flat.txt
-view_check     = VIEW_CORNER=ff CHECK_VIEW_SIDE=model CHECK_FLAT_TABLE=$(BAD_VIEW_FLAT) \
-                   CHECK_REPORT_DIR=$(BAD_DIR)/views/$(1)
+# The FF views against the tables of make check-views: the SS models in
+# their place, the longest-path model read for min analysis, LEFs that lack
+# one pin, hold one 1 um in from the outline or obstruct M4 only up to 0.349
+# um short of the north edge, a shift SDC view with each budget written as a
+# number from the SS session's arrivals, and the committed shift SDC copied
+# as its own view
+BAD_VIEW_TABLES := $(RESULT_DIR)/reports/views
+view_check       = VIEW_CORNER=ff CHECK_VIEW_SIDE=model CHECK_FLAT_TABLE=$(BAD_VIEW_TABLES)/views_ff_flat.txt \
+                     CHECK_REPORT_DIR=$(BAD_DIR)/views/$(1)
+shift_view_check = VIEW_CORNER=ff VIEW_LIBS='$(ff_VIEW_LIBS)' CHECK_VIEW_SIDE=sdc CHECK_SDC_MODE=shift \
+                     CHECK_CONSTRAINTS_TABLE=$(BAD_VIEW_TABLES)/views_ff_shift_constraints.txt \
+                     CHECK_REPORT_DIR=$(BAD_DIR)/views/$(1)
 
 bad-views:
 	@python3 scripts/make_bad_inputs.py lef-pin --lef $(VIEW_DIR)/$(DESIGN).lef --pin 'track_data[7]' \
 	  --out $(BAD_DIR)/views/no_pin.lef
+	@python3 scripts/make_bad_inputs.py lef-inset --lef $(VIEW_DIR)/$(DESIGN).lef --pin 'track_ready[0]' --inset 1.0 \
+	  --out $(BAD_DIR)/views/inset_pin.lef
+	@python3 scripts/make_bad_inputs.py lef-strip --lef $(VIEW_DIR)/$(DESIGN).lef --layer M4 --width 0.349 \
+	  --out $(BAD_DIR)/views/open_strip.lef
+	@python3 scripts/make_bad_inputs.py sdc-numbers --sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc \
+	  --arrivals $(BAD_VIEW_TABLES)/views_ss_shift_sdc.txt --out $(BAD_DIR)/views/numbers.sdc
 	@sed 's/^library ($(DESIGN)_ff)/library ($(DESIGN)_ff_min)/' $(VIEW_DIR)/$(DESIGN)_ff.lib \
 	  > $(BAD_DIR)/views/longest_for_min.lib
 	@status=0; \
@@ -315,6 +342,16 @@ bad-views:
 	  $(call expect,views,longest_for_min,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
 	$(call view_check,no_pin) CHECK_VIEW_LEF=$(BAD_DIR)/views/no_pin.lef \
 	  $(call expect,views,no_pin,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call view_check,inset_pin) CHECK_VIEW_LEF=$(BAD_DIR)/views/inset_pin.lef \
+	  $(call expect,views,inset_pin,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call view_check,open_strip) CHECK_VIEW_LEF=$(BAD_DIR)/views/open_strip.lef \
+	  $(call expect,views,open_strip,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call shift_view_check,shift_good) \
+	  $(call expect,views,shift_good,verdict) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call shift_view_check,numbers) CHECK_SDC_VIEW=$(BAD_DIR)/views/numbers.sdc \
+	  $(call expect,views,numbers,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	$(call shift_view_check,copied) CHECK_SDC_VIEW=$(SHIFT_SDC) \
+	  $(call expect,views,copied,fail) $(OPENROAD) scripts/check_views.tcl || status=1; \
 	exit $$status
 
 # The SS session on the final database, with the sign-off's activity and

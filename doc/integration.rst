@@ -60,9 +60,8 @@ found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.67% on VSS. The
 straps comes on top. In a column of slices the straps of every slice stand at the same x, and each stops
 short of the north and south edges, so the chip bridges them from slice to slice.
 
-The abstract obstructs M1 to M9 from the south edge up to y = 99.011 um, which leaves a strip of 0.349 um
-along the north edge without obstruction. Nothing of the chip but the strap connections may be drawn over
-the block.
+The abstract obstructs M1 to M9 and the LVT and RVT implant layers over the whole outline.
+Nothing of the chip but the strap connections may be drawn over the block.
 
 4. Clocks and resets
 ====================
@@ -209,9 +208,9 @@ core reset. ``INFO`` gives ``NUM_LANES`` and ``LANES_PER_ENGINE`` of the build.
 ---------
 
 ``make views`` writes the views from the final database into build/ut_track_finder/views, in one OpenROAD
-session a corner, and ``make gds`` writes ``final.gds`` in build/ut_track_finder. None is committed, and
-there are no TT views. The files are given in the following table, with how each is read and what it
-leaves out.
+session a corner and one for the shift SDC, and ``make gds`` writes ``final.gds`` in build/ut_track_finder.
+None is committed, and there are no TT views. The files are given in the following table, with how each is
+read and what it leaves out.
 
 ==========  =======================================  =========================  ===============================
 view        files                                    read with                  leaves out
@@ -235,19 +234,16 @@ parasitics  ``views/ut_track_finder_ss.spef``,       ``read_spef`` at each      
 func SDC    ``views/ut_track_finder.sdc``            ``read_sdc`` on the block  ``set_driving_cell`` of the
                                                                                 inputs
 shift SDC   ``views/ut_track_finder_shift.sdc``      ``read_sdc`` on the block  nothing
-                                                     with ``clock_tree_built``
-                                                     set to 1
 ==========  =======================================  =========================  ===============================
 
 The func SDC is written by OpenSTA from constraints/func.sdc without its driving cell. Its port budgets name
 the block's register clock pins as reference pins, so it is read with the block as the current design. It
 sets the source latency of both clocks to 0, which the level above replaces with its own.
 
-The shift SDC is a copy of constraints/shift.sdc, which the SS session of ``make views`` writes. It keeps
-its driving cell and sources /opt/signoff/sdc.tcl, whose ``at_mean_arrival`` sets the port budgets against
-the mean clock arrival. It must be read on the block with that file present and ``clock_tree_built`` set to
-1, as the sign-off reads it, because otherwise its clocks stay ideal and its budgets count from the clock
-edge.
+The shift SDC is written by OpenSTA in the same way, from constraints/shift.sdc with its driving cell, in
+an SS session of its own on the SS SPEF view. In both SDC views every port budget names the register clock
+pin that the SDC picked nearest the mean clock arrival at SS, so the budgets follow the clock tree at every
+corner. Both views set their clocks propagated, and neither sources a file or needs a variable set.
 
 9.2 Liberty pair
 ----------------
@@ -281,6 +277,28 @@ ports are therefore not the block's bounds, and the level above constrains them 
 ``make check-views`` reads the views back. At each corner it times the routed block with the corner's SPEF
 view, and then the LEF and the pair of Liberty files under a one-instance top, both with zero port delays
 under the block's clocks, and compares the setup and hold slack of every port. Pins, directions and the
-outline of the LEF, the Liberty cell and the netlist must match the block's. The largest difference over
-598 slacks was 0.93 ps at SS and 0.90 ps at FF, within the check's 2 ps. The views were read only with
+outline of the LEF, the Liberty cell and the netlist must match the block's. The LEF must obstruct every
+layer that it obstructs, and every routing layer up to its highest pin, over the whole outline, and each
+signal pin must touch the outline. The largest difference over 598 slacks was 0.93 ps at SS and 0.90 ps at
+FF, within the check's 2 ps.
+
+At each corner the check also reads each SDC view on the routed block, with the corner's SPEF view read
+before and after it, and reads the committed SDC of the same mode in the same way in a session of its own
+(constraints/func.sdc without its driving cell). The setup and hold slack of every port and the block's
+worst slacks must agree within 5 ps, every port delay must name a register clock pin, and a view that
+sources a file fails. The results on the layout of run release-1.0 are given in the following table.
+
+=========  ======  ===============  ==================
+view       corner  slacks compared  largest difference
+=========  ======  ===============  ==================
+func SDC   SS      615              0.00 ps
+func SDC   FF      615              2.40 ps
+shift SDC  SS      610              0.00 ps
+shift SDC  FF      610              0.88 ps
+=========  ======  ===============  ==================
+
+The differences at FF come from the register that each budget names, which the SDC picked nearest the mean
+clock arrival at SS. Read at FF, the committed SDC picks a register nearest the FF mean instead. A shift
+view whose budgets were written as numbers from the SS arrivals was 106.6 ps off in hold and 123.0 ps off
+in setup on every port at FF, and the check failed it (``make bad-views``). The views were read only with
 OpenSTA, the engine that wrote them.

@@ -324,7 +324,8 @@ picture: $(RESULT_DIR)/final.png
 # Views
 # ============================================================================
 # One session per corner; the SS session also writes the abstract, the
-# netlist and the SDC
+# netlist and the func SDC. The shift SDC takes a session of its own on the
+# SS session's SPEF.
 export VIEW_DIR        := $(RESULT_DIR)/views
 export ABSTRACT_CORNER := ss
 
@@ -332,19 +333,31 @@ VIEW_CORNERS := ss ff
 ss_VIEW_LIBS  = $(BACKEND_SS_LIBS)
 ff_VIEW_LIBS  = $(BACKEND_FF_LIBS)
 
-views_ss_SETTINGS = $(ss_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
-views_ff_SETTINGS = $(ff_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
+views_ss_SETTINGS    = $(ss_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
+views_ff_SETTINGS    = $(ff_VIEW_LIBS) $(RCX_RULES) $(ABSTRACT_CORNER)
+views_shift_SETTINGS = $($(ABSTRACT_CORNER)_VIEW_LIBS) $(ABSTRACT_CORNER)
 
-$(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/views_$(corner).stamp): $(FINAL_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/views_$(corner).stamp): $(FINAL_ODB) $(FUNC_SDC) flow/views.tcl
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views_%.stamp
 	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_LIBS='$($*_VIEW_LIBS)' $(OPENROAD) flow/views.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/views_$*.log
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_LIBS='$($*_VIEW_LIBS)' $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee $(BACKEND_LOG_DIR)/views_$*.log
 
 $(VIEW_DIR)/$(DESIGN)_%_min.lib: $(VIEW_DIR)/$(DESIGN)_%.lib
 	@test -s $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN)_%.lib
+	@test -s $@
+
+$(STAMP_DIR)/views_shift.stamp: $(FINAL_ODB) $(SHIFT_SDC) flow/views.tcl $(VIEW_DIR)/$(DESIGN)_$(ABSTRACT_CORNER).spef
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(STAMP_DIR)/views_shift.stamp
+	VIEW_CORNER=$(ABSTRACT_CORNER) VIEW_MODE=shift VIEW_LIBS='$($(ABSTRACT_CORNER)_VIEW_LIBS)' \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BACKEND_LOG_DIR)/views_shift.log
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib) \
+       $(VIEW_DIR)/$(DESIGN)_shift.sdc
 
 .PHONY: views
 

@@ -4,7 +4,6 @@
 source [file dirname [info script]]/common_be.tcl
 
 load_design $::env(FINISH_INPUT)
-read_constraints
 
 set block [ord::get_db_block]
 
@@ -72,8 +71,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Extraction drops the router's patches, so it follows the writes above
-read_extracted $::env(RESULT_DIR)/final.spef
+# Extraction drops the router's patches, so it follows the writes above.
+# The constraints come after the SPEF, so that the port budgets count from
+# the routed tree, and the SPEF is read again after them for the loads.
+write_extracted $::env(RESULT_DIR)/final.spef
+read_input_parasitics $::env(RESULT_DIR)/final.spef {
+  read_constraints
+}
 set lines [report_slack final]
 dict for {kind count} $counts {
   lappend lines [format "%-10s %d instances" [string tolower $kind] $count]

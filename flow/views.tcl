@@ -6,6 +6,7 @@
 set_thread_count $::env(THREADS)
 
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
 set design $::env(DESIGN)
 set views  $::env(VIEW_DIR)
 file mkdir $views
@@ -13,6 +14,28 @@ file mkdir $views
 read_db $::env(FINAL_ODB)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
+}
+
+# ============================================================================
+# Shift-mode SDC
+# ============================================================================
+# A session holds the constraints of one mode, so the shift-mode view gets a
+# session of its own on the SPEF that the func session of its corner wrote.
+# OpenSTA writes each port budget against the register clock pin that the
+# SDC picked, so the view holds at every corner and needs no other file.
+if {$mode eq "shift"} {
+  set spef $views/${design}_$corner.spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC)
+  read_spef $spef
+  write_sdc -no_timestamp $views/${design}_shift.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+  exit
+}
+if {$mode ne "func"} {
+  error "views: VIEW_MODE is $mode, not func or shift"
 }
 
 # ============================================================================
@@ -67,6 +90,47 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 if {$corner eq $::env(ABSTRACT_CORNER)} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+  # write_abstract_lef obstructs the bounding box of the block's shapes, which
+  # stopped 0.349 um short of the north edge. Each obstructed layer is given
+  # the whole die instead, so that no free strip is left along an edge.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set digits [string length [expr {$dbu - 1}]]
+  set outline [format "RECT  %.*f %.*f %.*f %.*f ;" \
+    $digits [expr {double([$die xMin]) / $dbu}] $digits [expr {double([$die yMin]) / $dbu}] \
+    $digits [expr {double([$die xMax]) / $dbu}] $digits [expr {double([$die yMax]) / $dbu}]]
+
+  set source [open $views/$design.lef]
+  set lines [split [read $source] \n]
+  close $source
+  set kept {}
+  set inside 0
+  set layers 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)LAYER\s} $line -> indent]} {
+      lappend kept $line "$indent $outline"
+      incr layers
+      continue
+    } elseif {$inside && [regexp {^\s*RECT\s[^;]*;\s*$} $line]} {
+      continue
+    } elseif {$inside} {
+      error "views: unexpected obstruction line in $views/$design.lef: $line"
+    }
+    lappend kept $line
+  }
+  if {$layers == 0} {
+    error "views: $views/$design.lef obstructs no layer"
+  }
+  set target [open $views/$design.lef w]
+  puts -nonewline $target [join $kept \n]
+  close $target
+  puts "views: $layers layers of $design.lef obstructed over the die, $outline"
+
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -77,9 +141,6 @@ if {$corner eq $::env(ABSTRACT_CORNER)} {
   }
   write_verilog -remove_cells $physical_only $views/$design.v
   write_sdc -no_timestamp $views/$design.sdc
-
-  # The shift-mode constraints name ports alone, so they go out as written
-  file copy -force $::env(SHIFT_SDC) $views/${design}_shift.sdc
 }
 
 report_worst_slack -max

@@ -1,11 +1,15 @@
 # ============================================================================
 # check_views.tcl : hand-off views read back against the routed block
 # ============================================================================
-# Each corner takes two sessions: the routed block first (CHECK_VIEW_SIDE
-# flat), then the LEF and Liberty views under a one-instance top (model).
-# The tolerance covers the interpolation of the model's tables.
+# Each corner takes a session for the routed block (CHECK_VIEW_SIDE flat),
+# two for each mode's SDC (constraints, then sdc) and one for the LEF and
+# Liberty views under a one-instance top (model). The tolerance of the model
+# covers the interpolation of its tables. That of the SDC views covers the
+# register that each port budget counts from, which the SDC picks nearest
+# the mean clock arrival of the SS session that wrote the view.
 
-set tolerance_ps 2.0
+set tolerance_ps     2.0
+set sdc_tolerance_ps 5.0
 
 proc fail_to_run {message} {
   puts "check_views: cannot run: $message"
@@ -38,18 +42,18 @@ set report_dir [setting CHECK_REPORT_DIR [setting RESULT_DIR]/reports/views]
 file mkdir $report_dir
 set flat_table [setting CHECK_FLAT_TABLE $report_dir/views_${corner}_flat.txt]
 
-if {$side ni {flat model}} {
-  fail_to_run "CHECK_VIEW_SIDE is $side, not flat or model"
+if {$side ni {flat constraints sdc model}} {
+  fail_to_run "CHECK_VIEW_SIDE is $side, not flat, constraints, sdc or model"
 }
 
 # ============================================================================
 # Boundary constraints
 # ============================================================================
-# Both sides read the SDC that the views were written from. The flat side
-# keeps all of it but the port delays and the driving cell, so that its
-# exceptions and derates hold. The model side keeps only what the level
-# above would set on the block's ports and clocks. Every port is then timed
-# with zero delay against the clock of its domain.
+# The flat and model sides read the SDC that the models were written from.
+# The flat side keeps all of it but the port delays and the driving cell, so
+# that its exceptions and derates hold. The model side keeps only what the
+# level above would set on the block's ports and clocks. Every port is then
+# timed with zero delay against the clock of its domain.
 set view_sdc [need_file [setting CHECK_VIEW_SDC $view_dir/${design}_${corner}_input.sdc]]
 set sdc_text [read [set channel [open $view_sdc]]]
 close $channel
@@ -108,17 +112,220 @@ proc port_slacks {} {
     if {$name in {core_clk apb_clk} || [get_property $port direction] ni {input output}} {
       continue
     }
+    set worst {max none min none}
+    foreach path [find_timing_paths -through $port -path_delay min_max] {
+      set delay [$path min_max]
+      set slack [get_property $path slack]
+      if {[dict get $worst $delay] eq "none" || $slack < [dict get $worst $delay]} {
+        dict set worst $delay $slack
+      }
+    }
     set row [list [get_property $port direction]]
     foreach delay {max min} {
-      set slack none
-      foreach path [find_timing_paths -through $port -path_delay $delay] {
-        set slack [format %.2f [get_property $path slack]]
+      set slack [dict get $worst $delay]
+      if {$slack ne "none"} {
+        set slack [format %.2f $slack]
       }
       lappend row $slack
     }
     dict set table $name $row
   }
   return $table
+}
+
+# ============================================================================
+# SDC views
+# ============================================================================
+# The committed SDC of the mode and its view are each read in a session of
+# their own on the routed block, with the corner's SPEF before and after
+# them, as the sign-off reads an SDC. The view must time every port and the
+# block as the committed SDC does. It is read as the level above would read
+# it, with no variable set and nothing else sourced. The func view leaves
+# out the driving cell, so its committed SDC is read without it.
+if {$side in {constraints sdc}} {
+  set mode [setting CHECK_SDC_MODE]
+  if {$mode ni {func shift}} {
+    fail_to_run "CHECK_SDC_MODE is $mode, not func or shift"
+  }
+  set constraints_table [setting CHECK_CONSTRAINTS_TABLE $report_dir/views_${corner}_${mode}_constraints.txt]
+
+  read_db [need_file [setting FINAL_ODB]]
+  foreach lib [setting VIEW_LIBS] {
+    read_liberty [need_file $lib]
+  }
+  set spef [need_file $view_dir/${design}_$corner.spef]
+  read_spef $spef
+
+  if {$side eq "constraints"} {
+    set sdc [need_file [setting [expr {$mode eq "func" ? "FUNC_SDC" : "SHIFT_SDC"}]]]
+    set kept {}
+    foreach line [split [read [set channel [open $sdc]]] \n] {
+      if {$mode ne "func" || ![regexp {^\s*set_driving_cell\s} $line]} {
+        lappend kept $line
+      }
+    }
+    close $channel
+    set ::clock_tree_built 1
+    if {[catch {uplevel #0 [join $kept \n]} message]} {
+      fail_to_run "$sdc: $message"
+    }
+  } else {
+    set sdc [need_file [setting CHECK_SDC_VIEW $view_dir/$design[expr {$mode eq "func" ? "" : "_shift"}].sdc]]
+    if {[catch {read_sdc $sdc} message]} {
+      fail_to_run "$sdc: $message"
+    }
+  }
+  read_spef $spef
+
+  set block_slacks [list [format %.2f [sta::worst_slack -max]] [format %.2f [sta::worst_slack -min]]]
+  set slacks [port_slacks]
+  if {[dict size $slacks] == 0} {
+    fail_to_run "the block has no port to time"
+  }
+
+  if {$side eq "constraints"} {
+    set lines [list "# [file tail $constraints_table] : $mode-mode slacks of the routed block under $sdc, written by scripts/check_views.tcl"]
+    lappend lines "# block setup hold, then port direction setup hold, in ps"
+    lappend lines "block $block_slacks"
+    dict for {name row} $slacks {
+      lappend lines "port $name $row"
+    }
+    set channel [open $constraints_table w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "check_views: [dict size $slacks] ports at $corner under $sdc written to $constraints_table"
+    exit 0
+  }
+
+  # Slacks under the committed SDC
+  set committed {}
+  foreach line [split [read [set channel [open [need_file $constraints_table]]]] \n] {
+    if {[regexp {^block (\S+) (\S+)$} $line -> setup hold]} {
+      set committed_block [list $setup $hold]
+    } elseif {[regexp {^port (\S+) (\S+) (\S+) (\S+)$} $line -> name direction setup hold]} {
+      dict set committed $name [list $direction $setup $hold]
+    } elseif {![string match "#*" $line] && [string trim $line] ne ""} {
+      fail_to_run "unparsed line in $constraints_table: $line"
+    }
+  }
+  close $channel
+  if {![info exists committed_block] || [dict size $committed] == 0} {
+    fail_to_run "$constraints_table holds no block or no port"
+  }
+
+  set failures {}
+  set lines [list "# views_${corner}_${mode}_sdc.txt : $mode SDC view read back against the committed SDC, written by scripts/check_views.tcl"]
+  lappend lines "view $sdc" "committed slacks $constraints_table"
+
+  # Text of the view
+  set text [string map {"\\\n" " "} [read [set channel [open $sdc]]]]
+  close $channel
+  set text_failures {}
+  set delays 0
+  set counted_from_edge {}
+  set references {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*#} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s} $line] || [regexp {(?:^|[\s\{\["])/\w} $line]} {
+      lappend text_failures "view names a file: [string range [string trim $line] 0 100]"
+    }
+    if {![regexp {^\s*set_(input|output)_delay\s} $line]} {
+      continue
+    }
+    incr delays
+    if {[regexp {\s-reference_pin\s+\[get_pins\s+(?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare]} {
+      dict incr references [string trim "$braced$bare"]
+    } else {
+      set braced ""
+      set bare ""
+      regexp {\[get_ports\s+(?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare
+      lappend counted_from_edge "$braced$bare"
+    }
+  }
+  if {$delays == 0} {
+    fail_to_run "$sdc sets no port delay"
+  }
+  if {[llength $counted_from_edge]} {
+    set message "[llength $counted_from_edge] of $delays port delays count from the clock edge, not from a register clock pin"
+    set ports [lsearch -all -inline -not -exact [lsort -unique $counted_from_edge] ""]
+    if {[llength $ports]} {
+      append message ", on ports such as [lrange $ports 0 2]"
+    }
+    lappend text_failures $message
+  }
+
+  # Registers that the budgets count from, with their clock arrival here
+  dict for {pin count} $references {
+    set object [get_pins -quiet $pin]
+    if {[llength $object] != 1} {
+      fail_to_run "$sdc names a reference pin $pin that the block does not have"
+    }
+    set early [format %.2f [get_property $object arrival_min_rise]]
+    set late  [format %.2f [get_property $object arrival_max_rise]]
+    lappend lines "reference $pin $early $late $count"
+  }
+
+  # Block and port slacks
+  set worst_difference 0.0
+  foreach check {setup hold} ours $block_slacks theirs $committed_block {
+    set difference [expr {abs($ours - $theirs)}]
+    set worst_difference [expr {max($worst_difference, $difference)}]
+    lappend lines [format "block %-5s %10s, committed SDC %10s" $check $ours $theirs]
+    if {$difference > $sdc_tolerance_ps} {
+      lappend failures [format "block %s slack differs by %.2f ps" $check $difference]
+    }
+  }
+  lappend lines [format "%-20s %-6s %10s %10s %10s %10s" port dir setup hold view_setup view_hold]
+  set compared 0
+  dict for {name row} $committed {
+    lassign $row direction setup hold
+    if {![dict exists $slacks $name]} {
+      lappend failures "$name: not a port of the block"
+      continue
+    }
+    lassign [dict get $slacks $name] view_direction view_setup view_hold
+    set marks {}
+    foreach check {setup hold} theirs [list $setup $hold] ours [list $view_setup $view_hold] {
+      if {$theirs eq "none" && $ours eq "none"} {
+        continue
+      }
+      if {$theirs eq "none" || $ours eq "none"} {
+        lappend marks "$check path only [expr {$theirs eq "none" ? "under the view" : "under the committed SDC"}]"
+        continue
+      }
+      incr compared
+      set difference [expr {abs($ours - $theirs)}]
+      set worst_difference [expr {max($worst_difference, $difference)}]
+      if {$difference > $sdc_tolerance_ps} {
+        lappend marks [format "%s differs by %.2f ps" $check $difference]
+      }
+    }
+    set line [format "%-20s %-6s %10s %10s %10s %10s" $name $direction $setup $hold $view_setup $view_hold]
+    if {[llength $marks]} {
+      lappend failures "$name: [join $marks {, }]"
+      append line "  FAIL"
+    }
+    lappend lines $line
+  }
+  if {$compared == 0} {
+    fail_to_run "no port slack was compared"
+  }
+
+  lappend lines [format "compared %d port slacks and the block's, largest difference %.2f ps, tolerance %.1f ps" \
+    $compared $worst_difference $sdc_tolerance_ps]
+  lappend failures {*}$text_failures
+  foreach failure $failures {
+    lappend lines "FAIL  $failure"
+  }
+  lappend lines [expr {[llength $failures] ? "VIEWS FAIL" : "VIEWS PASS"}]
+
+  set channel [open $report_dir/views_${corner}_${mode}_sdc.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join [lrange $lines end-[expr {min([llength $failures], 20) + 1}] end] \n]
+  exit [expr {[llength $failures] ? 1 : 0}]
 }
 
 # ============================================================================
@@ -274,6 +481,80 @@ foreach mterm [$master getMTerms] {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
+
+# ============================================================================
+# Obstruction
+# ============================================================================
+# Every layer that the abstract obstructs, and every routing layer up to the
+# highest pin's, must be obstructed over the whole outline, so that the level
+# above finds no free strip inside the block. Each signal pin must touch the
+# outline, where the level above reaches it.
+set width  [$master getWidth]
+set height [$master getHeight]
+set covered {}
+foreach box [$master getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    continue
+  }
+  set name [$layer getName]
+  set shape [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $covered $name]} {
+    set shape [odb::orSet [dict get $covered $name] $shape]
+  }
+  dict set covered $name $shape
+}
+
+set top_level 0
+set unreached {}
+foreach mterm [$master getMTerms] {
+  set touches 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+      }
+      if {[$box xMin] <= 0 || [$box yMin] <= 0 || [$box xMax] >= $width || [$box yMax] >= $height} {
+        set touches 1
+      }
+    }
+  }
+  if {!$touches && [$mterm getSigType] ni {POWER GROUND}} {
+    lappend unreached [$mterm getName]
+  }
+}
+if {[llength $unreached]} {
+  lappend failures "LEF pins away from the outline: [llength $unreached], [lrange $unreached 0 4]"
+}
+
+set required [dict keys $covered]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level && [$layer getName] ni $required} {
+    lappend required [$layer getName]
+  }
+}
+if {$top_level == 0 || [dict size $covered] == 0} {
+  fail_to_run "$lef has no pin on a routing layer or no obstruction"
+}
+set outline [odb::newSetFromRect 0 0 $width $height]
+set open_layers {}
+foreach name $required {
+  if {![dict exists $covered $name]} {
+    lappend failures "LEF obstruction: $name not obstructed"
+    lappend open_layers $name
+    continue
+  }
+  foreach rect [odb::getRectangles [odb::subtractSet $outline [dict get $covered $name]]] {
+    lappend failures [format "LEF obstruction on %s leaves %.3f x %.3f um open at (%.3f, %.3f)" $name \
+      [expr {double([$rect dx]) / $dbu}] [expr {double([$rect dy]) / $dbu}] \
+      [expr {double([$rect xMin]) / $dbu}] [expr {double([$rect yMin]) / $dbu}]]
+    if {$name ni $open_layers} {
+      lappend open_layers $name
+    }
+  }
+}
+lappend lines "obstruction [llength $required] layers, [expr {[llength $required] - [llength $open_layers]}] over the whole outline"
 
 set header [read [set channel [open $liberty]] 200]
 close $channel

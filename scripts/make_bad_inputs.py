@@ -37,6 +37,24 @@ def parse_arguments():
     lef_pin.add_argument("--pin", required=True)
     lef_pin.add_argument("--out", required=True)
 
+    lef_inset = cases.add_parser("lef-inset", help="one pin of an abstract LEF moved in from the outline")
+    lef_inset.add_argument("--lef", required=True)
+    lef_inset.add_argument("--pin", required=True)
+    lef_inset.add_argument("--inset", type=float, required=True, help="distance moved, in um")
+    lef_inset.add_argument("--out", required=True)
+
+    lef_strip = cases.add_parser("lef-strip", help="one layer's obstruction cut short of the north edge")
+    lef_strip.add_argument("--lef", required=True)
+    lef_strip.add_argument("--layer", required=True)
+    lef_strip.add_argument("--width", type=float, required=True, help="strip left open, in um")
+    lef_strip.add_argument("--out", required=True)
+
+    sdc_numbers = cases.add_parser("sdc-numbers", help="port delays of an SDC view written as numbers")
+    sdc_numbers.add_argument("--sdc", required=True)
+    sdc_numbers.add_argument("--arrivals", required=True,
+                             help="report of check_views whose reference lines give each pin's arrivals")
+    sdc_numbers.add_argument("--out", required=True)
+
     spef_cap = cases.add_parser("spef-cap", help="one net's grounded capacitance scaled in a SPEF")
     spef_cap.add_argument("--spef", required=True)
     spef_cap.add_argument("--net", required=True)
@@ -165,6 +183,107 @@ def spoil_lef_pin(arguments):
     print(f"make_bad_inputs: pin {arguments.pin} taken out of {relative(arguments.lef)}")
 
 
+def spoil_lef_inset(arguments):
+    text = read_text(arguments.lef)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    name = re.escape(arguments.pin)
+    block = re.search(r"^\s*PIN " + name + r"\n.*?^\s*END " + name + r"\n", text, re.M | re.S)
+    if size is None or block is None:
+        sys.exit(f"make_bad_inputs: {arguments.lef} has no SIZE or no pin {arguments.pin}")
+    width, height = float(size.group(1)), float(size.group(2))
+
+    def moved(rect):
+        x_low, y_low, x_high, y_high = (float(rect.group(number)) for number in range(2, 6))
+        step_x = arguments.inset if x_low <= 0 else -arguments.inset if x_high >= width else 0.0
+        step_y = arguments.inset if y_low <= 0 else -arguments.inset if y_high >= height else 0.0
+        return (f"{rect.group(1)}{x_low + step_x:.3f} {y_low + step_y:.3f} {x_high + step_x:.3f} "
+                f"{y_high + step_y:.3f}{rect.group(6)}")
+
+    rect = re.compile(r"(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;)")
+    pin_text, count = rect.subn(moved, block.group(0))
+    if count == 0:
+        sys.exit(f"make_bad_inputs: pin {arguments.pin} has no RECT in {arguments.lef}")
+    write_text(arguments.out, text[:block.start()] + pin_text + text[block.end():])
+    print(f"make_bad_inputs: pin {arguments.pin} of {relative(arguments.lef)} moved {arguments.inset:g} um in "
+          f"from the outline")
+
+
+def spoil_lef_strip(arguments):
+    text = read_text(arguments.lef)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    obstruction = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
+    if size is None or obstruction is None:
+        sys.exit(f"make_bad_inputs: {arguments.lef} has no SIZE or no OBS")
+    height = float(size.group(2))
+
+    lines = obstruction.group(1).split("\n")
+    layer = None
+    cut = 0
+    for number, line in enumerate(lines):
+        named = re.match(r"\s*LAYER\s+(\S+)", line)
+        if named:
+            layer = named.group(1)
+            continue
+        rect = re.match(r"(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$", line)
+        if layer != arguments.layer or rect is None or abs(float(rect.group(5)) - height) > 1e-6:
+            continue
+        top = f"{height - arguments.width:.3f}"
+        lines[number] = f"{rect.group(1)}{rect.group(2)} {rect.group(3)} {rect.group(4)} {top}{rect.group(6)}"
+        cut += 1
+    if cut == 0:
+        sys.exit(f"make_bad_inputs: no obstruction of {arguments.layer} reaches the north edge in {arguments.lef}")
+
+    start, end = obstruction.span(1)
+    write_text(arguments.out, text[:start] + "\n".join(lines) + text[end:])
+    print(f"make_bad_inputs: the {arguments.layer} obstruction of {relative(arguments.lef)} stops "
+          f"{arguments.width:g} um short of the north edge ({cut} rectangles)")
+
+
+def spoil_sdc_numbers(arguments):
+    arrivals = {}
+    for line in read_text(arguments.arrivals).splitlines():
+        fields = line.split()
+        if fields[:1] == ["reference"]:
+            if len(fields) != 5:
+                sys.exit(f"make_bad_inputs: unparsed line in {arguments.arrivals}: {line}")
+            arrivals[fields[1]] = (float(fields[2]), float(fields[3]))
+    if not arrivals:
+        sys.exit(f"make_bad_inputs: {arguments.arrivals} gives no reference pin")
+
+    reference = re.compile(r"\s-reference_pin\s+\[get_pins\s+(\{[^}]*\}|[^\s\]]+)\]")
+    value = re.compile(r"^(\s*set_(?:input|output)_delay\s+)(-?\d+(?:\.\d*)?)(\s)")
+    lines = []
+    changed = 0
+    for line in read_text(arguments.sdc).splitlines():
+        found = reference.search(line)
+        if found is None:
+            lines.append(line)
+            continue
+        pin = found.group(1).strip("{}").strip()
+        delay = value.match(line)
+        if pin not in arrivals or delay is None:
+            sys.exit(f"make_bad_inputs: no arrival or no delay for '{line[:120]}'")
+        early, late = arrivals[pin]
+        sides = [flag for flag in ("-max", "-min") if re.search(r"\s" + flag + r"\s", line)]
+        if len(sides) != 1:
+            sys.exit(f"make_bad_inputs: neither -max nor -min alone in '{line[:120]}'")
+        # An input's budget starts at the register's clock and an output's
+        # ends there, late for -max and early for -min, as OpenSTA takes it
+        arrival = late if sides[0] == "-max" else early
+        sign = 1.0 if "set_input_delay" in delay.group(1) else -1.0
+        number = float(delay.group(2)) + sign * arrival
+        plain = line[:found.start()] + line[found.end():]
+        lines.append(value.sub(lambda match: f"{match.group(1)}{number:.4f}{match.group(3)}", plain, count=1))
+        changed += 1
+    if changed == 0:
+        sys.exit(f"make_bad_inputs: {arguments.sdc} sets no port delay against a reference pin")
+
+    note = (f"# {os.path.basename(arguments.out)} : {relative(arguments.sdc)} with each reference pin replaced "
+            f"by its arrival in {relative(arguments.arrivals)}, written by {WRITER}")
+    write_text(arguments.out, "\n".join([note] + lines) + "\n")
+    print(f"make_bad_inputs: {changed} port delays of {relative(arguments.sdc)} written as numbers")
+
+
 def spoil_spef_cap(arguments):
     text = read_text(arguments.spef)
     indices = re.findall(r"^\*(\d+) " + re.escape(arguments.net) + r"$", text, re.M)
@@ -206,6 +325,7 @@ def spoil_spef_cap(arguments):
 def main():
     arguments = parse_arguments()
     cases = {"reset": spoil_reset, "swap": spoil_swap, "cut": spoil_cut, "lef-pin": spoil_lef_pin,
+             "lef-inset": spoil_lef_inset, "lef-strip": spoil_lef_strip, "sdc-numbers": spoil_sdc_numbers,
              "spef-cap": spoil_spef_cap}
     cases[arguments.case](arguments)
 
