@@ -50,7 +50,8 @@ if {"setup" in $::env(ECO_CHECKS)} {
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
 }
 if {"hold" in $::env(ECO_CHECKS)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) {*}$options
+  repair_hold $::env(ECO_HOLD_MARGIN) {*}$options
+  repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 }
 
 # Only new and resized cells move in legalization
