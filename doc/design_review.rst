@@ -337,4 +337,7 @@ open.
      - serious
      - Write the view with OpenSTA after sourcing constraints/shift.sdc, so that its budgets keep their
        register reference pins, and make the abstract LEF obstruct the whole die.
-     - Open. The view and LEF changes have not landed.
+     - Both landed on main. On the layout of run release-1.0, ``make check-views`` read the func and
+       shift SDC views within 2.40 ps of the committed SDCs at SS and FF, and failed a shift view written
+       as numbers (123.0 ps off at FF) and a LEF with an open strip (doc/integration.rst section 9.4).
+       Not yet run on a release 1.1 layout.

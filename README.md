@@ -94,18 +94,20 @@ route, so every figure in section 1 is still release 1.0's, from commit 931c9b2,
 rebuild that layout (release 1.0 stays buildable from its commit). Done on main so far:
 
 - Baseline (runs/hold-baseline.rst): `make report-hold-cells` and `make hold-shift` count the hold cells
-  by class and unit and measure the hold lost from global to detailed route. Release 1.0's layout, rebuilt,
-  holds 6,652 hold cells (485 um2) before its ECO, 5,533 of them on scan inputs. Its final layout and the
-  ECO's share are not yet measured.
+  by class and unit and measure the hold lost from global to detailed route and across the ECO. Release
+  1.0's layout, rebuilt, holds 6,775 hold cells (494 um2) in its final database, 5,552 of them on scan
+  inputs, so release 1.1 aims at 3,387 at most.
 - Chains reordered after the tree by FF clock arrival (flow/scan_order.tcl), HB delay cells for hold repair
   only, power recovery before hold repair, hold margins by class from the measured route loss
   (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
   threshold stage that checks hold in both modes and gives back LVT for leakage, and `make report-power`.
   The last two have not run on a release 1.1 layout. At global route the hold cells fall from 6,652 to 3,834 at release 1.0's margin, and to 892 with the
   margins that a 5 ps ECO margin would allow (runs/groute-order.rst).
-- Open for 1.1: the ECO that routes only its changed nets (the 20 ps ECO margin stays until it runs), the
-  shift SDC view written by OpenSTA and the whole-die LEF obstruction, a full build, the sign-off and the
-  release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
+- Views: the shift SDC view is written by OpenSTA after sourcing constraints/shift.sdc, the abstract LEF
+  obstructs the whole die, and `make check-views` reads both SDC views at SS and FF (doc/integration.rst
+  section 9.4, on the layout of run release-1.0).
+- Open for 1.1: the ECO that routes only its changed nets (the 20 ps ECO margin stays until it runs), a
+  full build, the sign-off and the release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
 
 Open items and known limits of release 1.0 are listed in doc/release.rst sections 5 and 6. In short:
 
