@@ -404,6 +404,16 @@ bitslice-excerpt:
 
 .PHONY: bitslice-excerpt
 
+# The sign-off's [frozen] start: outline, rows and pins of release 1.0's final
+# DEF, from a build of commit 931c9b2
+PINS_DEF_SOURCE ?= release 1.0 (commit 931c9b2), build/ut_track_finder/final.def
+
+pins-def:
+	@test -f "$(RELEASE_DEF)" || { echo "pins-def: name release 1.0's final DEF in RELEASE_DEF"; exit 1; }
+	python3 scripts/pins_def.py $(RELEASE_DEF) --source '$(PINS_DEF_SOURCE)' > signoff/release-1.0-pins.def
+
+.PHONY: pins-def
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -10,6 +10,15 @@ odb   = "build/ut_track_finder/final.odb"
 gds   = "build/ut_track_finder/final.gds"
 
 # ============================================================================
+# Outline and pins of release 1.0
+# ============================================================================
+# The start holds release 1.0's die, rows and pins alone (make pins-def)
+[frozen]
+start  = "signoff/release-1.0-pins.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.1 rebuilds the layout inside release 1.0's die and pins"
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]
