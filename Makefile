@@ -113,9 +113,16 @@ $(VIEW_SDC_CHECKS): check-views-%: views
 
 check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_CHECKS)
 
-own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views
+# The spare report and hold-cell count on the final database. Power needs the
+# workload activity of the sign-off's run.
+report-spares-final: $(FINAL_ODB)
+	$(MAKE) --no-print-directory report-spares SPARES_ODB=$(FINAL_ODB)
+
+own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views report-spares-final \
+            report-hold-cells report-power
 
 .PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice report-power check-views own-checks \
+        report-spares-final \
         $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_CHECKS)
 
 # ============================================================================
