@@ -304,10 +304,13 @@ window-cap-build left one net over the slew limit, and then routes the whole blo
 whole block left 1.3 ps of hold at FF with the 12 ps margin of the earlier stages (run route-ports) and
 14.0 ps with 20 ps (run route-margin).
 
-The threshold swap (flow/eco_vt.tcl) follows the ECO rounds and changes no wire. It swaps to LVT the
-combinational RVT cells of every path under the 30 ps setup margin at SS, and gives a swap back when a
-hold path through the cell at FF falls under the 12 ps hold margin. The two flavours share footprint and
-pin shapes, so the routing stands, and the fill is placed again for the implants. On the layout of
-route-margin it swapped 100 cells of the intake's kick-table read paths, and the worst setup slack at SS
-rose from 6.9 ps to 17.3 ps in the sign-off, with hold unchanged (run eco-vt). On the layout of run
-window-cap-signoff it swapped 95 cells.
+The threshold stage (flow/eco_vt.tcl) follows the ECO rounds and changes only thresholds, so cells, places
+and wires stay. The combinational RVT cells of every path under the 30 ps setup margin at SS go to LVT, and
+LVT or SLVT cells go back to RVT where every path through them clears that margin by 60 ps
+(``VT_RECOVER_SLACK``). A swap stays only while setup at SS and hold at FF stay above their margins in both
+modes. A session holds one SDC, so a shift-mode session first lists the cells within 10 ps of the hold
+margin (``VT_SHIFT_HOLD_GUARD``), the func session swaps, and a second shift-mode session gives back any swap
+that shift hold still needs. Clock cells and synchronizer flops keep their threshold. On the ECO database of
+the release 1.0 rebuild (run hold-baseline) it moved 95 cells to LVT and 1,532 back to RVT. Setup at SS went
+from 19.40 to 19.51 ps, FF hold stayed at 13.90 ps in func mode (17.58 ps in shift mode), and leakage at SS
+fell from 1.319 to 1.311 mW in the stage report.
