@@ -166,25 +166,32 @@ ECO ?= 1
 
 # Route of each round: none leaves the changed nets with guides and no
 # wires, changed routes the nets without wires and keeps every other wire,
-# all removes every signal wire and routes the whole block again. The func
-# round routes all, because changed left 1,069 markers between new cells and
+# all removes every signal wire and routes the whole block again, and patch
+# routes the changed nets in a scratch session that holds every other net
+# as special wires, then splices their wiring back (flow/eco_patch.tcl,
+# flow/eco_splice.py). Changed left 1,069 markers between new cells and
 # kept wires on the 19bc250 layout (run eco-patch).
 ECO_SHIFT_ROUTE ?= none
 ECO_FUNC_ROUTE  ?= all
-# Restarts of the changed-net route after DRT-1231 on a kept net
+# Restarts of the changed-net or patch route after DRT-1231 or a marker on
+# a kept net
 export ECO_ROUTE_RETRIES := 3
+# Detailed-route passes of the patch route. Markers left after them send the
+# kept nets that they name back to be routed.
+export ECO_PATCH_ITERATIONS := 8
 
 # Hold margin of both rounds, in ps. Rerouting the whole block took the 12 ps
 # of the earlier stages down to 1.3 ps at FF (run route-ports).
 export ECO_HOLD_MARGIN := 20
 
 eco_SETTINGS       = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) \
-                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_FUNC_ROUTE)
+                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_PATCH_ITERATIONS) $(ECO_FUNC_ROUTE)
 eco_shift_SETTINGS = $(SIGNAL_LAYERS) $(ROUTING_ADJUSTMENTS) $(CONGESTION_ITERATIONS) $(DROUTE_THREADS) $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) \
-                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_SHIFT_ROUTE)
+                     $(FILL_CELLS) $(cts_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_RETRIES) $(ECO_PATCH_ITERATIONS) $(ECO_SHIFT_ROUTE)
 
-$(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(RESULT_DIR)/route.spef $(SHIFT_SDC) flow/eco.tcl \
-                              flow/common_be.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_wires.tcl flow/eco_patch.tcl flow/eco_check.tcl flow/eco_splice.py flow/common_be.tcl
+
+$(STAMP_DIR)/eco_shift.stamp: $(RESULT_DIR)/route.odb $(RESULT_DIR)/route.spef $(SHIFT_SDC) $(ECO_SCRIPTS)
 
 $(RESULT_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.stamp
 	ECO_NAME=eco_shift ECO_INPUT=$(RESULT_DIR)/route.odb ECO_SPEF=$(RESULT_DIR)/route.spef ECO_OUTPUT=$@ \
@@ -193,8 +200,7 @@ $(RESULT_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.stamp
 
 $(RESULT_DIR)/eco_shift.spef: $(RESULT_DIR)/eco_shift.odb
 
-$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(RESULT_DIR)/eco_shift.spef $(FUNC_SDC) flow/eco.tcl \
-                        flow/common_be.tcl
+$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(RESULT_DIR)/eco_shift.spef $(FUNC_SDC) $(ECO_SCRIPTS)
 
 $(RESULT_DIR)/eco.odb: $(STAMP_DIR)/eco.stamp
 	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_SPEF=$(RESULT_DIR)/eco_shift.spef ECO_OUTPUT=$@ \

@@ -1,14 +1,16 @@
 # ============================================================================
 # eco.tcl : timing ECO on the routed database
 # ============================================================================
-source [file dirname [info script]]/common_be.tcl
+set script_dir [file dirname [info script]]
+source $script_dir/common_be.tcl
+source $script_dir/eco_wires.tcl
 
 # One round for each mode: shift-mode hold first, then setup and hold in func,
 # each from the database the round before it wrote
 set round $::env(ECO_NAME)
 set route $::env(ECO_ROUTE)
-if {$route ni {none changed all}} {
-  error "eco: ECO_ROUTE is '$route', not none, changed or all"
+if {$route ni {none changed all patch}} {
+  error "eco: ECO_ROUTE is '$route', not none, changed, all or patch"
 }
 load_design $::env(ECO_INPUT)
 
@@ -24,6 +26,47 @@ set block [ord::get_db_block]
 set lines [report_slack before]
 lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" before hold ss [sta::worst_slack -min -scene ss]]
 
+# Hold slack at FF of every endpoint in ps, with the cells and nets of its
+# worst path
+proc endpoint_hold {block} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 10000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [$path_end pin]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {[dict exists $slacks $name] && [lindex [dict get $slacks $name] 0] <= $slack} {
+      continue
+    }
+    set objects {}
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        lappend objects "cell [[$iterm getInst] getName]"
+        set net [$iterm getNet]
+      } else {
+        set bterm [$block findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL"} {
+          error "eco: no cell or port pin for [get_full_name $pin]"
+        }
+        set net [$bterm getNet]
+      }
+      if {$net ne "NULL"} {
+        lappend objects "net [$net getName]"
+      }
+    }
+    dict set slacks $name [list $slack [lsort -unique $objects]]
+  }
+  return $slacks
+}
+if {$route ne "none"} {
+  set hold_before [endpoint_hold $block]
+}
+set patch_dir $::env(RESULT_DIR)/${round}_patch
+if {$route eq "patch"} {
+  file mkdir $patch_dir
+  write_def $patch_dir/before.def
+}
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -35,6 +78,16 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Cells on nets that an earlier unrouted round left without wires
+set unrouted_cells [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set unrouted_cells [[$iterm getInst] getName] 1
+    }
+  }
 }
 remove_fillers
 if {$route ne "all"} {
@@ -54,6 +107,28 @@ if {"hold" in $::env(ECO_CHECKS)} {
   repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 }
 
+# New and moved cells are kept off the clock wires on M1 and M2, where the
+# leaves come down to the flops. Held as special wires in the patch route,
+# a clock wire over a new cell's pins would leave markers that the router
+# cannot clear. Each blockage takes a site more on either side. An unrouted
+# round does the same, since a later round routes its nets.
+set blockages {}
+if {$route in {none patch}} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach box [shape_boxes [wire_shapes $net]] {
+      lassign $box layer x1 y1 x2 y2
+      if {$layer in {M1 M2}} {
+        lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $site_width}] $y1 [expr {$x2 + $site_width}] $y2]
+      }
+    }
+  }
+  lappend lines [format "%-10s %d placement blockages over clock wires on M1 and M2" $round [llength $blockages]]
+}
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -67,6 +142,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement
 
@@ -91,9 +169,76 @@ foreach inst $changed {
     }
   }
 }
+
+# Kept nets with wires on M1 or M2 over a changed cell, or over a cell of a
+# net that the round before left unrouted, are rerouted too. The router
+# could not clear them from the cell's pins while they are held. A clock
+# net over a changed cell is only counted, since the blockages above should
+# leave none.
+proc footprints {insts site_width row_height} {
+  set footprints [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set footprint [list [expr {[$box xMin] - $site_width / 2}] [$box yMin] [expr {[$box xMax] + $site_width / 2}] [$box yMax]]
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= [$box yMax] / $row_height} {incr row} {
+      dict lappend footprints $row $footprint
+    }
+  }
+  return $footprints
+}
+
+proc crosses {net footprints row_height} {
+  foreach box [shape_boxes [wire_shapes $net]] {
+    lassign $box layer x1 y1 x2 y2
+    if {$layer ni {M1 M2}} {
+      continue
+    }
+    for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+      if {![dict exists $footprints $row]} {
+        continue
+      }
+      foreach footprint [dict get $footprints $row] {
+        lassign $footprint fx1 fy1 fx2 fy2
+        if {$x1 < $fx2 && $fx1 < $x2 && $y1 < $fy2 && $fy1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set rerouted $touched
+if {$route eq "patch"} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst $changed {
+    dict unset unrouted_cells [$inst getName]
+  }
+  set patch_cells $changed
+  foreach name [dict keys $unrouted_cells] {
+    lappend patch_cells [$block findInst $name]
+  }
+  set changed_footprints [footprints $changed $site_width $row_height]
+  set patch_footprints [footprints $patch_cells $site_width $row_height]
+  set clock_crossings 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_crossings [crosses $net $changed_footprints $row_height]
+    } elseif {[crosses $net $patch_footprints $row_height]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  lappend lines [format "%-10s %d kept nets with wires on M1 or M2 over %d changed or unrouted cells" \
+                   $round [expr {[dict size $rerouted] - [dict size $touched]}] [llength $patch_cells]]
+  lappend lines [format "%-10s %d clock nets with wires on M1 or M2 over changed cells" $round $clock_crossings]
+}
+
 set removed 0
 if {$route ne "all"} {
-  dict for {name net} $touched {
+  dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
@@ -164,12 +309,170 @@ if {$route eq "all"} {
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
 }
+
+# Changed nets in a scratch session, with every other net held as special
+# wires, then spliced back. The router there does not check corner spacing
+# against the held wires, so the spliced layout is checked again with every
+# net in place. Held nets named in a marker of either check lose their
+# wires in this database and the scratch route starts again.
+proc release_nets {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+if {$route eq "patch"} {
+  set attempt 0
+  while 1 {
+    set to_route [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set to_route [$net getName] $net
+      }
+    }
+    set channel [open $patch_dir/nets.txt w]
+    puts $channel [join [dict keys $to_route] \n]
+    close $channel
+    write_def $patch_dir/patched.def
+
+    set ::env(PATCH_DEF)        $patch_dir/patched.def
+    set ::env(PATCH_NETS)       $patch_dir/nets.txt
+    set ::env(PATCH_OUTPUT)     $patch_dir/routed.def
+    set ::env(PATCH_RESULT)     $patch_dir/result.txt
+    set ::env(PATCH_REPORT_DIR) $::env(RESULT_DIR)/reports
+    set patch_log $::env(RESULT_DIR)/logs/${round}_patch_$attempt.log
+    file delete $patch_dir/result.txt
+    if {[catch {exec openroad -no_init -no_splash -exit $script_dir/eco_patch.tcl >& $patch_log}]} {
+      error "eco: scratch route stopped, see $patch_log"
+    }
+    set culprits {}
+    set channel [open $patch_dir/result.txt]
+    foreach line [split [read $channel] \n] {
+      lassign [regexp -all -inline {\S+} $line] key value
+      switch -- $key {
+        markers { set violations $value }
+        runtime { set patch_time $value }
+        culprit { lappend culprits $value }
+      }
+    }
+    close $channel
+    lappend lines [format "%-10s patch route %d: %d nets routed, %d markers, %d held nets in markers, %d s" \
+                     $round $attempt [dict size $to_route] $violations [llength $culprits] $patch_time]
+    if {$violations != 0} {
+      if {[llength $culprits] == 0 || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+        error "eco: patch route $attempt left $violations markers"
+      }
+      incr attempt
+      release_nets $block $culprits
+      continue
+    }
+
+    # The DEF reader does not add wires to a net that is in the database, so
+    # the wiring comes back through the wire encoder
+    exec python3 $script_dir/eco_splice.py splice --routed $patch_dir/routed.def --patched $patch_dir/patched.def \
+      --nets $patch_dir/nets.txt --output $patch_dir/spliced.def --wires $patch_dir/wires.txt
+    set imported [import_wires $block $patch_dir/wires.txt]
+
+    # Every routed net reaches each of its pins
+    set opens 0
+    dict for {name net} $to_route {
+      if {[$net getWire] eq "NULL"} {
+        set open {every pin}
+      } else {
+        set open [open_terms $net]
+      }
+      if {[llength $open] > 0 && [incr opens] <= 10} {
+        puts "eco: $name leaves [join $open {, }] apart"
+      }
+    }
+    lappend lines [format "%-10s %d nets spliced of %d routed, %d of them open" $round $imported [dict size $to_route] $opens]
+    if {$opens > 0} {
+      error "eco: $opens spliced nets are open"
+    }
+
+    # Check of the spliced layout with every net in place, in a session of
+    # its own
+    set ::env(CHECK_DEF)    $patch_dir/spliced.def
+    set ::env(CHECK_NETS)   $patch_dir/nets.txt
+    set ::env(CHECK_REPORT) $::env(RESULT_DIR)/reports/${round}_patch_check_$attempt.rpt
+    set ::env(CHECK_RESULT) $patch_dir/check.txt
+    set check_log $::env(RESULT_DIR)/logs/${round}_patch_check_$attempt.log
+    file delete $patch_dir/check.txt
+    if {[catch {exec openroad -no_init -no_splash -exit $script_dir/eco_check.tcl >& $check_log}]} {
+      error "eco: check of the spliced layout stopped, see $check_log"
+    }
+    set confirmed {}
+    set channel [open $patch_dir/check.txt]
+    foreach line [split [read $channel] \n] {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        markers    { set check_markers [lindex $words 1] }
+        candidates { set candidates [lindex $words 1] }
+        confirmed  { lappend confirmed [list [lindex $words 1] [lrange $words 3 end]] }
+      }
+    }
+    close $channel
+
+    # Held nets in a confirmed marker are routed again. Clock nets stay.
+    set culprits [dict create]
+    set clock_culprits [dict create]
+    foreach violation $confirmed {
+      foreach source [lindex $violation 1] {
+        if {![regexp {^net:(.+)$} $source -> name] || [dict exists $to_route $name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          dict set clock_culprits $name 1
+        } else {
+          dict set culprits $name 1
+        }
+      }
+    }
+    lappend lines [format "%-10s patch check %d: %d markers, %d on routed nets, %d of them repeated alone, %d held and %d clock nets in those" \
+                     $round $attempt $check_markers $candidates [llength $confirmed] [dict size $culprits] [dict size $clock_culprits]]
+    if {[llength $confirmed] == 0} {
+      break
+    }
+    if {[dict size $culprits] == 0 || [dict size $clock_culprits] > 0 || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+      error "eco: spliced layout of patch route $attempt has [llength $confirmed] markers, see $::env(CHECK_REPORT)"
+    }
+    incr attempt
+    release_nets $block [concat [dict keys $to_route] [dict keys $culprits]]
+  }
+
+  set channel [open $patch_dir/rerouted.txt w]
+  puts $channel [join [dict keys $to_route] \n]
+  close $channel
+  set rerouted $to_route
+}
 set_thread_count $::env(THREADS)
 
 if {$route ne "none"} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+}
+
+# Every net that was not routed again keeps its wires exactly
+if {$route eq "patch"} {
+  write_def $patch_dir/after.def
+  if {[catch {exec python3 $script_dir/eco_splice.py compare --before $patch_dir/before.def --after $patch_dir/after.def \
+                --rerouted $patch_dir/rerouted.txt --spliced $patch_dir/spliced.def --report $::env(RESULT_DIR)/reports/${round}_wires.txt} message]} {
+    error "eco: wires of untouched nets changed or could not be compared\n$message"
+  }
+  foreach line [split $message \n] {
+    if {![string match "  *" $line]} {
+      lappend lines $line
+    }
+  }
 }
 
 # The database is written before extraction, which strips the patch wires
@@ -187,6 +490,50 @@ if {$route eq "none"} {
 }
 lappend lines {*}[report_slack after]
 lappend lines [format "%-10s %-5s %-2s  wns %9.2f ps" after hold ss [sta::worst_slack -min -scene ss]]
+
+# Hold change at FF on endpoints whose worst path, before and after, runs
+# through no changed cell and no rerouted net
+if {$route ne "none"} {
+  set touched_objects [dict create]
+  foreach inst $changed {
+    dict set touched_objects "cell [$inst getName]" 1
+  }
+  foreach name [dict keys [expr {$route eq "all" ? $touched : $rerouted}]] {
+    dict set touched_objects "net $name" 1
+  }
+  set deltas {}
+  set channel [open $::env(RESULT_DIR)/reports/${round}_hold_endpoints.txt w]
+  dict for {name after} [endpoint_hold $block] {
+    if {![dict exists $hold_before $name]} {
+      continue
+    }
+    set before_slack [lindex [dict get $hold_before $name] 0]
+    set after_slack [lindex $after 0]
+    set untouched 1
+    foreach object [concat [lindex [dict get $hold_before $name] 1] [lindex $after 1]] {
+      if {[dict exists $touched_objects $object]} {
+        set untouched 0
+        break
+      }
+    }
+    puts $channel [format "%-60s %9.3f %9.3f %s" $name $before_slack $after_slack [expr {$untouched ? "untouched" : "touched"}]]
+    if {$untouched} {
+      lappend deltas [expr {$after_slack - $before_slack}]
+    }
+  }
+  close $channel
+  set deltas [lsort -real $deltas]
+  set count [llength $deltas]
+  if {$count == 0} {
+    error "eco: no untouched endpoint to compare"
+  }
+  set quantiles {}
+  foreach fraction {0.0 0.01 0.05 0.5 0.95 0.99 1.0} {
+    lappend quantiles [format %.2f [lindex $deltas [expr {int(round($fraction * ($count - 1)))}]]]
+  }
+  lappend lines [format "%-10s hold ff change on %d untouched endpoints (ps): min %s p1 %s p5 %s p50 %s p95 %s p99 %s max %s" \
+                   $round $count {*}$quantiles]
+}
 lappend lines "drc        $violations violations after detailed route"
 lappend lines "runtime    [expr {[clock seconds] - $::stage_start}] s"
 write_report $round.txt $lines
