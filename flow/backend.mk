@@ -200,7 +200,12 @@ $(RESULT_DIR)/eco_shift.odb: $(STAMP_DIR)/eco_shift.stamp
 
 $(RESULT_DIR)/eco_shift.spef: $(RESULT_DIR)/eco_shift.odb
 
-$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(RESULT_DIR)/eco_shift.spef $(FUNC_SDC) $(ECO_SCRIPTS)
+# Cells that the shift round placed or moved, whose footprints the patch
+# route of the func round clears
+$(RESULT_DIR)/eco_shift.moved: $(RESULT_DIR)/eco_shift.odb
+
+$(STAMP_DIR)/eco.stamp: $(RESULT_DIR)/eco_shift.odb $(RESULT_DIR)/eco_shift.spef $(RESULT_DIR)/eco_shift.moved $(FUNC_SDC) \
+                        $(ECO_SCRIPTS)
 
 $(RESULT_DIR)/eco.odb: $(STAMP_DIR)/eco.stamp
 	ECO_NAME=eco ECO_INPUT=$(RESULT_DIR)/eco_shift.odb ECO_SPEF=$(RESULT_DIR)/eco_shift.spef ECO_OUTPUT=$@ \

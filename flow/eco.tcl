@@ -32,7 +32,8 @@ proc endpoint_hold {block} {
   set slacks [dict create]
   foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 10000000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set name [get_full_name [$path_end pin]]
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
     set slack [expr {[$path_end slack] * 1e12}]
     if {[dict exists $slacks $name] && [lindex [dict get $slacks $name] 0] <= $slack} {
       continue
@@ -54,9 +55,24 @@ proc endpoint_hold {block} {
         lappend objects "net [$net getName]"
       }
     }
-    dict set slacks $name [list $slack [lsort -unique $objects]]
+    dict set slacks $name [list $slack [lsort -unique $objects] [endpoint_class $pin]]
   }
   return $slacks
+}
+
+proc endpoint_class {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    return macro
+  }
+  set port_name [get_name [$pin port]]
+  if {$port_name eq "SI" || ([$inst getName] eq "scan_lockup" && $port_name eq "D")} {
+    return scan
+  }
+  return functional
 }
 if {$route ne "none"} {
   set hold_before [endpoint_hold $block]
@@ -80,13 +96,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Cells on nets that an earlier unrouted round left without wires
-set unrouted_cells [dict create]
+# Nets that an earlier unrouted round left without wires
+set unrouted_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-    foreach iterm [$net getITerms] {
-      dict set unrouted_cells [[$iterm getInst] getName] 1
-    }
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted_nets
   }
 }
 remove_fillers
@@ -148,20 +162,70 @@ foreach blockage $blockages {
 }
 check_placement
 
+# Pins and obstructions on the routing and cut layers of a master
+proc routing_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [footprint_box [$mterm getName] $box]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [footprint_box OBS $box]
+  }
+  return [lsort [lsearch -all -inline -not $shapes {}]]
+}
+
+proc footprint_box {owner box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  return [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A threshold swap in place keeps every pin and obstruction of the kit's
+# flavours (they differ in the implant layer only), so its nets keep their
+# wires. Such cells still count as changed for the hold comparison.
 set changed {}
+set moved {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
+  set master [$inst getMaster]
+  set now [list [$master getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
   }
+  lappend changed $inst
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]} {
+    set old_master [[$block getDataBase] findMaster [lindex [dict get $before $name] 0]]
+    if {[routing_footprint $old_master] eq [routing_footprint $master]} {
+      incr swapped
+      continue
+    }
+  }
+  lappend moved $inst
 }
-lappend lines [format "%-10s %d cells added, resized or moved" $round [llength $changed]]
+lappend lines [format "%-10s %d cells added, resized or moved, %d more swapped in place" $round [llength $moved] $swapped]
+puts [lindex $lines end]
 
-# Nets on a changed cell lose their wires, and the incremental global route
+# Cells that this round placed or moved, for a later round that routes the
+# nets this one leaves unrouted
+if {$route eq "none"} {
+  set channel [open [file rootname $::env(ECO_OUTPUT)].moved w]
+  foreach inst $moved {
+    puts $channel [$inst getName]
+  }
+  close $channel
+}
+
+# Nets on a moved cell lose their wires, and the incremental global route
 # gives them guides
 set touched [dict create]
-foreach inst $changed {
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -170,11 +234,12 @@ foreach inst $changed {
   }
 }
 
-# Kept nets with wires on M1 or M2 over a changed cell, or over a cell of a
-# net that the round before left unrouted, are rerouted too. The router
+# Kept nets with wires on M1 or M2 over a cell that this round or the
+# unrouted round before it placed or moved are rerouted too. The router
 # could not clear them from the cell's pins while they are held. A clock
-# net over a changed cell is only counted, since the blockages above should
-# leave none.
+# net over a moved cell is only counted, since the blockages above should
+# leave none. Unchanged cells on the unrouted nets need no room, because
+# the kept wires around them were clean before.
 proc footprints {insts site_width row_height} {
   set footprints [dict create]
   foreach inst $insts {
@@ -211,14 +276,21 @@ proc crosses {net footprints row_height} {
 set rerouted $touched
 if {$route eq "patch"} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach inst $changed {
-    dict unset unrouted_cells [$inst getName]
+  set patch_cells $moved
+  set earlier_list [file rootname $::env(ECO_INPUT)].moved
+  if {[file exists $earlier_list]} {
+    set channel [open $earlier_list]
+    foreach name [split [string trim [read $channel]] \n] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $inst ni $patch_cells} {
+        lappend patch_cells $inst
+      }
+    }
+    close $channel
+  } elseif {$unrouted_nets > 0} {
+    error "eco: $earlier_list is missing, so the cells that the unrouted round moved are unknown"
   }
-  set patch_cells $changed
-  foreach name [dict keys $unrouted_cells] {
-    lappend patch_cells [$block findInst $name]
-  }
-  set changed_footprints [footprints $changed $site_width $row_height]
+  set changed_footprints [footprints $moved $site_width $row_height]
   set patch_footprints [footprints $patch_cells $site_width $row_height]
   set clock_crossings 0
   foreach net [$block getNets] {
@@ -231,9 +303,10 @@ if {$route eq "patch"} {
       dict set rerouted [$net getName] $net
     }
   }
-  lappend lines [format "%-10s %d kept nets with wires on M1 or M2 over %d changed or unrouted cells" \
+  lappend lines [format "%-10s %d kept nets with wires on M1 or M2 over %d cells moved in this round or the one before" \
                    $round [expr {[dict size $rerouted] - [dict size $touched]}] [llength $patch_cells]]
-  lappend lines [format "%-10s %d clock nets with wires on M1 or M2 over changed cells" $round $clock_crossings]
+  lappend lines [format "%-10s %d clock nets with wires on M1 or M2 over moved cells" $round $clock_crossings]
+  puts [join [lrange $lines end-1 end] \n]
 }
 
 set removed 0
@@ -244,9 +317,25 @@ if {$route ne "all"} {
       incr removed
     }
   }
+
+  # The end of the incremental global route destroys the wires of every net
+  # that it routes again, and that includes each net on a cell swapped in
+  # place. The kept wires are therefore detached around it.
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      lappend kept_wires $net $wire
+    }
+  }
   global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/reports/${round}_congestion.rpt
+  foreach {net wire} $kept_wires {
+    $wire attach $net
+  }
 }
-lappend lines [format "%-10s %d nets on changed cells, %d wires removed" $round [dict size $touched] $removed]
+lappend lines [format "%-10s %d nets on moved cells, %d wires removed" $round [dict size $touched] $removed]
+puts [lindex $lines end]
 
 # ============================================================================
 # Route
@@ -326,6 +415,7 @@ proc release_nets {block names} {
 
 if {$route eq "patch"} {
   set attempt 0
+  set released 0
   while 1 {
     set to_route [dict create]
     foreach net [$block getNets] {
@@ -349,6 +439,12 @@ if {$route eq "patch"} {
     if {[catch {exec openroad -no_init -no_splash -exit $script_dir/eco_patch.tcl >& $patch_log}]} {
       error "eco: scratch route stopped, see $patch_log"
     }
+    foreach report {patch_drc.rpt patch_droute.log} {
+      if {[file exists $::env(RESULT_DIR)/reports/$report]} {
+        file copy -force $::env(RESULT_DIR)/reports/$report \
+          $::env(RESULT_DIR)/reports/${round}_[file rootname $report]_$attempt[file extension $report]
+      }
+    }
     set culprits {}
     set channel [open $patch_dir/result.txt]
     foreach line [split [read $channel] \n] {
@@ -357,17 +453,21 @@ if {$route eq "patch"} {
         markers { set violations $value }
         runtime { set patch_time $value }
         culprit { lappend culprits $value }
+        named   { set named_markers $value }
+        unnamed { set unnamed_markers $value }
       }
     }
     close $channel
-    lappend lines [format "%-10s patch route %d: %d nets routed, %d markers, %d held nets in markers, %d s" \
-                     $round $attempt [dict size $to_route] $violations [llength $culprits] $patch_time]
+    lappend lines [format "%-10s patch route %d: %d nets routed, %d markers (%d naming a held net), %d held nets in or by them, %d s" \
+                     $round $attempt [dict size $to_route] $violations $named_markers [llength $culprits] $patch_time]
+    puts [lindex $lines end]
     if {$violations != 0} {
       if {[llength $culprits] == 0 || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
         error "eco: patch route $attempt left $violations markers"
       }
       incr attempt
       release_nets $block $culprits
+      incr released [llength $culprits]
       continue
     }
 
@@ -438,6 +538,7 @@ if {$route eq "patch"} {
     }
     lappend lines [format "%-10s patch check %d: %d markers, %d on routed nets, %d of them repeated alone, %d held and %d clock nets in those" \
                      $round $attempt $check_markers $candidates [llength $confirmed] [dict size $culprits] [dict size $clock_culprits]]
+    puts [lindex $lines end]
     if {[llength $confirmed] == 0} {
       break
     }
@@ -446,7 +547,9 @@ if {$route eq "patch"} {
     }
     incr attempt
     release_nets $block [concat [dict keys $to_route] [dict keys $culprits]]
+    incr released [dict size $culprits]
   }
+  lappend lines [format "%-10s %d held nets released in %d patch routes" $round $released [expr {$attempt + 1}]]
 
   set channel [open $patch_dir/rerouted.txt w]
   puts $channel [join [dict keys $to_route] \n]
@@ -501,38 +604,49 @@ if {$route ne "none"} {
   foreach name [dict keys [expr {$route eq "all" ? $touched : $rerouted}]] {
     dict set touched_objects "net $name" 1
   }
-  set deltas {}
+  set deltas [dict create]
   set channel [open $::env(RESULT_DIR)/reports/${round}_hold_endpoints.txt w]
   dict for {name after} [endpoint_hold $block] {
     if {![dict exists $hold_before $name]} {
       continue
     }
-    set before_slack [lindex [dict get $hold_before $name] 0]
-    set after_slack [lindex $after 0]
+    lassign [dict get $hold_before $name] before_slack before_objects
+    lassign $after after_slack after_objects class
     set untouched 1
-    foreach object [concat [lindex [dict get $hold_before $name] 1] [lindex $after 1]] {
+    foreach object [concat $before_objects $after_objects] {
       if {[dict exists $touched_objects $object]} {
         set untouched 0
         break
       }
     }
-    puts $channel [format "%-60s %9.3f %9.3f %s" $name $before_slack $after_slack [expr {$untouched ? "untouched" : "touched"}]]
+    puts $channel [format "%-60s %-10s %9.3f %9.3f %s" $name $class $before_slack $after_slack [expr {$untouched ? "untouched" : "touched"}]]
     if {$untouched} {
-      lappend deltas [expr {$after_slack - $before_slack}]
+      dict lappend deltas $class [expr {$after_slack - $before_slack}]
     }
   }
   close $channel
-  set deltas [lsort -real $deltas]
-  set count [llength $deltas]
-  if {$count == 0} {
+  if {[dict size $deltas] == 0} {
     error "eco: no untouched endpoint to compare"
   }
-  set quantiles {}
-  foreach fraction {0.0 0.01 0.05 0.5 0.95 0.99 1.0} {
-    lappend quantiles [format %.2f [lindex $deltas [expr {int(round($fraction * ($count - 1)))}]]]
+
+  # Nearest-rank percentiles ranked from the largest gain, so that p99 is
+  # the change that one endpoint in a hundred falls below
+  lappend lines [format "%-10s hold ff change on untouched endpoints (ps), after less before" $round]
+  lappend lines [format "%-10s %-10s %6s %8s %8s %8s %8s" $round class count p50 p90 p99 worst]
+  foreach class {scan functional macro port} {
+    if {![dict exists $deltas $class]} {
+      lappend lines [format "%-10s %-10s %6d" $round $class 0]
+      continue
+    }
+    set values [lsort -real -decreasing [dict get $deltas $class]]
+    set count [llength $values]
+    set row [list $round $class $count]
+    foreach fraction {0.50 0.90 0.99} {
+      lappend row [lindex $values [expr {max(0, int(ceil($fraction * $count)) - 1)}]]
+    }
+    lappend row [lindex $values end]
+    lappend lines [format "%-10s %-10s %6d %8.2f %8.2f %8.2f %8.2f" {*}$row]
   }
-  lappend lines [format "%-10s hold ff change on %d untouched endpoints (ps): min %s p1 %s p5 %s p50 %s p95 %s p99 %s max %s" \
-                   $round $count {*}$quantiles]
 }
 lappend lines "drc        $violations violations after detailed route"
 lappend lines "runtime    [expr {[clock seconds] - $::stage_start}] s"

@@ -93,27 +93,35 @@ puts "eco_patch: [dict size $to_route] nets to route, $held held with $held_shap
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -allow_congestion -congestion_report_file $::env(PATCH_REPORT_DIR)/patch_congestion.rpt
 
-# Held signal nets with a special wire in a box, on any layer or on the
-# layers named, the clock nets left out
-proc held_nets_in {block x1 y1 x2 y2 {layers {}}} {
+# Held signal nets with a special wire in any of the boxes, each given as
+# {x1 y1 x2 y2 layers}, the clock nets left out
+proc held_nets_in {block boxes} {
   set names {}
   foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set found 0
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[llength $layers] > 0} {
-          set layer [expr {[$sbox isVia] ? [[$sbox getTechVia] getBottomLayer] : [$sbox getTechLayer]}]
-          if {$layer eq "NULL" || [$layer getName] ni $layers} {
-            continue
+        set layer [expr {[$sbox isVia] ? [[$sbox getTechVia] getBottomLayer] : [$sbox getTechLayer]}]
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2 layers
+          if {[$layer getName] in $layers && [$sbox xMin] < $x2 && $x1 < [$sbox xMax] && [$sbox yMin] < $y2 && $y1 < [$sbox yMax]} {
+            set found 1
+            break
           }
         }
-        if {[$sbox xMin] < $x2 && $x1 < [$sbox xMax] && [$sbox yMin] < $y2 && $y1 < [$sbox yMax]} {
-          lappend names [$net getName]
+        if {$found} {
           break
         }
       }
+      if {$found} {
+        break
+      }
+    }
+    if {$found} {
+      lappend names [$net getName]
     }
   }
   return $names
@@ -138,7 +146,11 @@ if {[catch {tee -file $route_log [list detailed_route -output_drc $::env(PATCH_R
     error "eco_patch: DRT-1231 names $pin_name, which is not in the block"
   }
   set box [$inst getBBox]
-  foreach name [held_nets_in $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+  set layers {}
+  foreach layer [[[$block getDataBase] getTech] getLayers] {
+    lappend layers [$layer getName]
+  }
+  foreach name [held_nets_in $block [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers]]] {
     dict set culprits $name 1
   }
   puts "eco_patch: DRT-1231 on $pin_name, [dict size $culprits] held nets over its cell"
@@ -150,11 +162,14 @@ set_thread_count $::env(THREADS)
 
 # Held signal nets named in a marker are routed in the next attempt. For a
 # marker that names none, such as one with a supply wire, the held signal
-# nets within 0.3 um of it on its own layer and those next to it are, which
+# nets within 0.1 um of it on its own layer and those next to it are, which
 # gives the router room there.
+set named_markers 0
+set unnamed_markers 0
 if {$markers > 0} {
-  set margin [expr {round(0.3 * $dbu)}]
+  set margin [expr {round(0.1 * $dbu)}]
   set tech [[$block getDataBase] getTech]
+  set boxes {}
   set sources {}
   set channel [open $::env(PATCH_REPORT_DIR)/patch_drc.rpt]
   foreach line [split [read $channel] \n] {
@@ -164,13 +179,6 @@ if {$markers > 0} {
     }
     if {![regexp {^\s*bbox = \(([^,]+),([^)]+)\) - \(([^,]+),([^)]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} {
       continue
-    }
-    set level [[$tech findLayer $layer_name] getRoutingLevel]
-    set layers {}
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] eq "ROUTING" && abs([$layer getRoutingLevel] - $level) <= 1} {
-        lappend layers [$layer getName]
-      }
     }
     set named 0
     foreach source $sources {
@@ -183,14 +191,30 @@ if {$markers > 0} {
         set named 1
       }
     }
-    if {!$named} {
-      foreach name [held_nets_in $block [expr {round([string trim $x1] * $dbu) - $margin}] [expr {round([string trim $y1] * $dbu) - $margin}] \
-                                        [expr {round([string trim $x2] * $dbu) + $margin}] [expr {round([string trim $y2] * $dbu) + $margin}] $layers] {
-        dict set culprits $name 1
+    if {$named} {
+      incr named_markers
+      continue
+    }
+    incr unnamed_markers
+    set level [[$tech findLayer $layer_name] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+      if {$level == 0} {
+        # A cut layer: the metals above and below it
+        if {$layer eq [[$tech findLayer $layer_name] getLowerLayer] || $layer eq [[$tech findLayer $layer_name] getUpperLayer]} {
+          lappend layers [$layer getName]
+        }
+      } elseif {[$layer getType] eq "ROUTING" && abs([$layer getRoutingLevel] - $level) <= 1} {
+        lappend layers [$layer getName]
       }
     }
+    lappend boxes [list [expr {round([string trim $x1] * $dbu) - $margin}] [expr {round([string trim $y1] * $dbu) - $margin}] \
+                        [expr {round([string trim $x2] * $dbu) + $margin}] [expr {round([string trim $y2] * $dbu) + $margin}] $layers]
   }
   close $channel
+  foreach name [held_nets_in $block $boxes] {
+    dict set culprits $name 1
+  }
 }
 
 write_def $::env(PATCH_OUTPUT)
@@ -200,6 +224,8 @@ puts $channel "markers $markers"
 puts $channel "held $held"
 puts $channel "routed [dict size $to_route]"
 puts $channel "runtime [expr {[clock seconds] - $start}]"
+puts $channel "named $named_markers"
+puts $channel "unnamed $unnamed_markers"
 foreach name [dict keys $culprits] {
   puts $channel "culprit $name"
 }
