@@ -319,9 +319,11 @@ open.
      - New cells off the clock wires, kept nets held as special wires while the changed nets route, then
        spliced back. The 20 ps margin stays until a patch run has measured the hold change on the
        endpoints that it did not touch.
-     - Open. The patch route has not landed, so the ECO still routes the whole block and keeps 20 ps.
-       Run groute-order shows what the margin costs: 3,834 hold cells at global route with the margins
-       that follow from 20 ps, 892 with those that follow from 5 ps.
+     - Open. Route mode ``patch`` is in flow/eco.tcl but not clean: on release 1.0's rebuilt layout its
+       scratch route ended with one short between a held clock leaf and a hold cell's net (run
+       eco-patch-route), so the func round keeps the full route and 20 ps. Run groute-order shows what the
+       margin costs: 4,944 hold cells (502 um2) at global route with the committed margins, 892 with those
+       that follow from 5 ps.
    * - H4
      - Downsizing after the post-route ECO, which is the last hold round, changes footprints and needs a
        route with no hold round after it, and the threshold swap checks func hold at FF only.

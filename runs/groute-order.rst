@@ -103,8 +103,41 @@ An ECO margin of 5 ps stands only once an ECO that routes its changed nets alone
 untouched endpoints keep their hold (review case H3). Until then the committed margins stay at 24 ps and
 29 ps, from the ECO's 20 ps, and the margins build is no layout of the flow.
 
-5. Not run
+5. Committed margins
+====================
+
+A further build (dev) ran the flow of commit c7ab8fa, with the committed margins of 24 ps for scan and
+functional inputs and 29 ps for macro pins, from the spares build's placement. Its tree stage gave the
+same report as the margins build (12 ps at the tree, 819 endpoints under it before repair). The hold cells
+were counted with ``make report-hold-cells HOLD_ODB=build/ut_track_finder/groute.odb``, whose report
+gives the following figures beside release 1.0's groute.odb (run hold-baseline).
+
+==============================  ================  ================
+item                            base              dev
+==============================  ================  ================
+hold cells                      6,652             4,944
+of them HB4xp67 / BUFx2         0 / 6,652         4,856 / 88
+hold cell area                  484.9 um2         502.0 um2
+driving scan inputs             5,533             4,422
+added at the tree stage         2,200             856
+design area at global route     13,008 um2        13,117 um2 (69%)
+setup, SS, end of stage         +5.06 ps          +4.36 ps
+hold, FF, end of stage          +11.28 ps         +5.89 ps
+overflow                        none              none
+stage run time                  3,599 s           5,401 s
+==============================  ================  ================
+
+At the committed margins the hold cells are fewer than release 1.0's, but their area and the design's are
+larger, since one HB4xp67 takes the area of a BUFx4. The scan stitches of the reordered chains sit mostly
+between 25 and 35 ps at FF (p10 26.4 ps, p50 38.9 ps after repair), and the one picosecond added for scan
+inputs over the spares build's 23 ps took their cells from 3,375 to 4,422. Release 1.1 meets its hold-cell and area
+goals only with a lower ECO margin, which waits for the patch ECO (review case H3, runs/eco-patch-route.rst).
+The dev build was stopped after global route.
+
+The margins build's groute.odb was routed in detail on its own (6 router threads, 9,897 s): 0 markers.
+
+6. Not run
 ==========
 
-No build of this run went past global route. Hold at the end of each stage stayed under the margin on the
+No build of this run went past detailed route, and none ran the ECO. Hold at the end of each stage stayed under the margin on the
 ingest's input paths, as in release 1.0, and the ECO repairs them.

@@ -235,6 +235,8 @@ reroute the inverter's net carries 16.27 fF in place of 23.49 fF, and the buffer
 
 ``make bad-hold-cells`` with the rebuild's cts.odb as the good input gave the following verdicts.
 
+::
+
     hold_cells  good      PASS  wanted PASS or FAIL ok     64 s  HOLD_CELLS PASS
     hold_cells  open_hold FAIL  wanted FAIL         ok     66 s  HOLD_CELLS FAIL
                           FAIL hold8219 drives nothing on net8218

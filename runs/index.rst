@@ -229,8 +229,8 @@ table.
      - 6,652 hold cells
      - hold-baseline.rst
    * - groute-order
-     - 898a4a9
-     - global route (reorder, delay cells, spares, margins)
+     - 898a4a9, c7ab8fa
+     - global route (reorder, delay cells, spares, margins, committed margins)
      - +4.36
      - 0
      - +5.89 (FF)
@@ -238,3 +238,13 @@ table.
      - -
      - 3,834 hold cells
      - groute-order.rst
+   * - eco-patch-route
+     - ecad86a
+     - ECO func round with route mode patch on release 1.0's rebuilt layout
+     - \-
+     - 0
+     - \-
+     - none
+     - 1 after the third scratch route
+     - \-
+     - eco-patch-route.rst

@@ -89,7 +89,7 @@ carries 60 times its capacitance. The views' rebuild rule names constraints/shif
 again under it on release-1.0's build equal those of run window-cap-signoff, but for the date line of each
 SPEF. These close items 5 and 7 of doc/release.rst section 6.
 
-Release 1.1 is in progress on main and is not signed off. Its flow has not yet been built past global
+Release 1.1 is in progress on main and is not signed off. Its flow has not yet been built past detailed
 route, so every figure in section 1 is still release 1.0's, from commit 931c9b2, and main does not
 rebuild that layout (release 1.0 stays buildable from its commit). Done on main so far:
 
@@ -101,13 +101,21 @@ rebuild that layout (release 1.0 stays buildable from its commit). Done on main 
   only, power recovery before hold repair, hold margins by class from the measured route loss
   (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
   threshold stage that checks hold in both modes and gives back LVT for leakage, and `make report-power`.
-  The last two have not run on a release 1.1 layout. At global route the hold cells fall from 6,652 to 3,834 at release 1.0's margin, and to 892 with the
-  margins that a 5 ps ECO margin would allow (runs/groute-order.rst).
+  The last two have not run on a release 1.1 layout. At global route the hold cells fall from 6,652 to
+  3,834 at release 1.0's 23 ps, but the committed margins by class (24 ps, 29 ps) give 4,944 cells and
+  more hold-cell area than release 1.0 (502 against 485 um2). The margins that a 5 ps ECO margin would
+  allow give 892 (runs/groute-order.rst).
+- Sign-off's frozen check holds the outline, rows and pins to release 1.0's (signoff/release-1.0-pins.def,
+  `make pins-def`). `make own-checks` now includes the spare report, the hold-cell count and the power
+  report on the final database.
+- ECO route mode `patch` (flow/eco.tcl): on release 1.0's rebuilt layout its scratch route ends with one
+  short between a held clock leaf and a hold cell's net, so it is not the default (runs/eco-patch-route.rst).
 - Views: the shift SDC view is written by OpenSTA after sourcing constraints/shift.sdc, the abstract LEF
   obstructs the whole die, and `make check-views` reads both SDC views at SS and FF (doc/integration.rst
   section 9.4, on the layout of run release-1.0).
-- Open for 1.1: the ECO that routes only its changed nets (the 20 ps ECO margin stays until it runs), a
-  full build, the sign-off and the release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
+- Open for 1.1: a clean patch ECO and its hold change on untouched endpoints (the 20 ps ECO margin stays
+  until then, and with it the hold-cell and area goals are not met), a full build, the sign-off and the
+  release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
 
 Open items and known limits of release 1.0 are listed in doc/release.rst sections 5 and 6. In short:
 
