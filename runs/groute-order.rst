@@ -134,7 +134,21 @@ inputs over the spares build's 23 ps took their cells from 3,375 to 4,422. Relea
 goals only with a lower ECO margin, which waits for the patch ECO (review case H3, runs/eco-patch-route.rst).
 The dev build was stopped after global route.
 
-The margins build's groute.odb was routed in detail on its own (6 router threads, 9,897 s): 0 markers.
+The margins build's groute.odb was routed in detail on its own (6 router threads, 9,897 s) with 0 markers,
+and ``make hold-shift-route`` compared it with the route. The following table gives the loss of the
+endpoints under 50 ps at global route, in ps, and the worst FF hold slack after detailed route.
+
+===========  =========  =====  =====  =====  ==========  ====================
+class        endpoints  p50    p90    p99    worst loss  worst slack at route
+===========  =========  =====  =====  =====  ==========  ====================
+scan         10,255     0.89   1.92   3.99   11.07       7.80
+functional   2,405      1.05   2.51   4.61   8.26        11.11
+macro        270        2.70   8.04   12.05  14.20       10.20
+===========  =========  =====  =====  =====  ==========  ====================
+
+Every endpoint kept positive hold after detailed route with the 8 ps uncertainty. The macro pins lost
+more than on release 1.0's layout (p99 12.05 ps against 8.63 ps), above the 9 ps that their margin allows
+for, so the macro margin would need renewing from this layout before it is lowered.
 
 6. Not run
 ==========
