@@ -245,7 +245,7 @@ set apb_order [serpentine $apb_units]
 set reset_nets {}
 set frontier {}
 foreach inst $flops {
-  if {[regexp {rst_sync\.stage2_q} [plain_name $inst]]} {
+  if {[regexp {rst_sync\.stage[23]_q} [plain_name $inst]]} {
     lappend frontier [[$inst findITerm QN] getNet]
   }
 }

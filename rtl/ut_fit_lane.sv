@@ -6,6 +6,7 @@ module ut_fit_lane
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,   // falls one edge ahead of rst_n
   input  logic                scan_en,
 
   input  logic                in_valid,
@@ -510,16 +511,17 @@ module ut_fit_lane
   end
 
   ut_lane_queue u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (queue_write),
-    .in_eor    (pipe6_eor_q),
-    .in_data   (queue_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_eor   (out_eor),
-    .out_data  (out_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (queue_write),
+    .in_eor     (pipe6_eor_q),
+    .in_data    (queue_data),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_eor    (out_eor),
+    .out_data   (out_data)
   );
 
   // ==========================================================================

@@ -6,6 +6,7 @@ module ut_hit_ingest
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,   // falls one edge ahead of rst_n
 
   input  logic                pin_valid,
   output logic                pin_ready,
@@ -182,10 +183,11 @@ module ut_hit_ingest
   // The pins arrive 580 ps into the cycle, so pin_valid and pin_eor only
   // select between terms that already hold the reset. The terms are kept
   // as nets, because ABC times every input from 0 and had folded the pins
-  // seven gates deep into them.
-  assign ready_idle = rst_n & run_i & space_idle & !stop_past;
-  assign ready_hit  = rst_n & run_i & space_taken & !stop_past;
-  assign ready_end  = rst_n & run_i & space_taken & !stop_end;
+  // seven gates deep into them. port_rst_n falls one edge before rst_n, so
+  // the ready is low in the cycle whose closing edge resets the ingest.
+  assign ready_idle = rst_n & port_rst_n & run_i & space_idle & !stop_past;
+  assign ready_hit  = rst_n & port_rst_n & run_i & space_taken & !stop_past;
+  assign ready_end  = rst_n & port_rst_n & run_i & space_taken & !stop_end;
   assign ready_next = !transfer ? ready_idle : pin_eor ? ready_end : ready_hit;
 
   always_ff @(posedge clk) begin

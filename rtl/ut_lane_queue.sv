@@ -11,6 +11,7 @@ module ut_lane_queue
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,   // falls one edge ahead of rst_n
   input  logic               scan_en,
 
   input  logic               in_valid,
@@ -104,9 +105,11 @@ module ut_lane_queue
   // Head
   // ==========================================================================
   // The head is held inverted, so that the port is driven straight from the
-  // QN output of the kit's flops.
+  // QN output of the kit's flops. It clears on port_rst_n, one edge before
+  // the rest of the queue, so that out_valid is low in the cycle whose
+  // closing edge resets the queue.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       head_valid_q   <= 1'b0;
       head_inverse_q <= '1;
     end else if (head_load) begin

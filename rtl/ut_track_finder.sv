@@ -53,26 +53,34 @@ module ut_track_finder
   // Resets
   // ==========================================================================
   logic core_rst_sync_n;
+  logic core_port_rst_n;
   logic apb_rst_sync_n;
   logic cfg_rst_sync_n;
 
+  // The core logic takes its reset from the flop behind the synchronizer,
+  // one edge after the hit readys and track valids have fallen on the
+  // synchronized reset, so no port takes a transfer at the edge where the
+  // logic behind it resets.
   ut_reset_sync u_core_rst_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (core_rst_sync_n)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (core_port_rst_n),
+    .rst_n_late (core_rst_sync_n)
   );
 
   ut_reset_sync u_apb_rst_sync (
-    .clk       (apb_clk),
-    .rst_n_in  (apb_rst_n),
-    .rst_n_out (apb_rst_sync_n)
+    .clk        (apb_clk),
+    .rst_n_in   (apb_rst_n),
+    .rst_n_out  (apb_rst_sync_n),
+    .rst_n_late ()
   );
 
   // APB reset seen by the core-clock configuration registers
   ut_reset_sync u_cfg_rst_sync (
-    .clk       (core_clk),
-    .rst_n_in  (apb_rst_n),
-    .rst_n_out (cfg_rst_sync_n)
+    .clk        (core_clk),
+    .rst_n_in   (apb_rst_n),
+    .rst_n_out  (cfg_rst_sync_n),
+    .rst_n_late ()
   );
 
   // ==========================================================================
@@ -198,6 +206,7 @@ module ut_track_finder
     ut_hit_ingest u_ingest (
       .clk            (core_clk),
       .rst_n          (core_rst_sync_n),
+      .port_rst_n     (core_port_rst_n),
       .pin_valid      (pin_valid[layer]),
       .pin_ready      (pin_ready[layer]),
       .pin_data       (pin_data[layer]),
@@ -411,6 +420,7 @@ module ut_track_finder
     ut_fit_lane u_lane (
       .clk        (core_clk),
       .rst_n      (core_rst_sync_n),
+      .port_rst_n (core_port_rst_n),
       .scan_en    (scan_en),
       .in_valid   (quad_valid[lane]),
       .in_eor     (quad_eor[lane]),
