@@ -292,7 +292,8 @@ lane once its credits are spent, and every lane resumes without loss when it is 
 The stereo banks hold two buffers. Region n uses buffer n mod 2. The bank writer fills the u and v lists of
 a buffer while the engines read the other one. A buffer is released when both engines have finished the
 region, that is when the region's count has arrived and the engine has done the block reads of its share
-(zero included). A layer-1 or layer-2 stream waits with its ready low while its next buffer is not free.
+(zero included). A layer-1 or layer-2 stream takes at most two words into its skid buffer, and then holds its
+ready low, while its next buffer is not free.
 
 A doublet whose first block pair is its last costs 8 search reads and 3 block reads on each bank. The last
 probe that compared greater-or-equal read slot r, so its data is kept and three reads complete block 0. Only
@@ -348,8 +349,10 @@ two-flop synchronizers.
 ----------
 
 Both resets are active low and asynchronous at the pin. Each passes a two-flop synchronizer in its domain,
-and acts synchronously after it. Both clocks must run during a reset. The resets' scopes are given in the
-following table.
+and acts synchronously after it. Both clocks must run during a reset. The synchronized core reset closes the
+ports, and the core logic takes its reset from one further flop, one edge later. The hit readys and track
+valids are therefore low in the cycle whose closing edge resets the logic behind them, and no port takes or
+gives a word while that logic is in reset. The resets' scopes are given in the following table.
 
 ===============================  ==============================================================
 reset                            clears
@@ -366,7 +369,9 @@ values. An APB reset alone clears the configuration registers and the enable. Th
 configuration that was active, and takes the new values only once the slice is idle (section 6.3).
 
 After a core reset the run bit is clear and every hit ready is low, until a write of ``CTRL`` with
-``ENABLE`` = 1. The distributor must start all four layers at the start of one region before that write.
+``ENABLE`` = 1. The distributor must start all four layers at the start of one region before that write. A
+``CTRL`` write of ``ENABLE`` = 1 that overlaps a core reset sets ``ENABLE`` and may leave the run bit clear,
+as ``STATUS.RUN`` shows.
 
 The cycle latencies from each reset pin to the ports are stated in section 10.
 
@@ -471,6 +476,10 @@ quadruplet issued to the lane's output queue                     7
 quadruplet issued to ``track_valid``, queue empty                8
 ===============================================================  ==========================
 
+With the slice otherwise empty, ``track_valid`` of a doublet's first track rises 47 ``core_clk`` edges after
+the edge that takes its last-x hit (its first-x hit already held), and 36 edges after the edge that takes the
+second stereo list's terminator when the doublet is waiting for the lists.
+
 10.2 Credits
 ------------
 
@@ -518,7 +527,7 @@ hand-over between regions making up the rest. Regions whose windows hold at most
 
 With its consumer free, each of layers 0, 1 and 2 takes one transfer per cycle. First-x hits below a last-x
 hit load at one per cycle, and u and v hits are written as they arrive. A last-x hit with no first-x hit to
-pair takes 2 cycles.
+pair takes 1 cycle.
 
 10.5 Resets and APB
 -------------------
@@ -529,19 +538,23 @@ The latencies of the resets and of an APB access are given in the following tabl
 event                                                            latency
 ===============================================================  ===============================
 ``core_rst_n`` falls to every hit ready and track valid low      3 ``core_clk`` edges
-``core_rst_n`` rises to the earliest hit ready                   4 edges, and only after a CTRL
+``core_rst_n`` falls to the core logic's reset                   4 edges
+``core_rst_n`` rises to the earliest hit ready                   5 edges, and only after a CTRL
                                                                  write of ENABLE = 1
 CTRL write of ENABLE = 1 (request seen) to hit ready             7 edges after the APB request
 APB access, setup phase included                                 6 ``apb_clk`` cycles
 ``apb_rst_n`` falls to ``apb_pready`` low                        2 ``apb_clk`` edges
 ``apb_rst_n`` falls to configuration and ENABLE cleared          3 ``core_clk`` edges
 clearing ENABLE to the stop region latched                       4 cycles, readys low meanwhile
-datapath copies loaded after both resets                         4 edges after ``core_rst_n`` rises
+ENABLE cleared to every hit ready low                            2 ``core_clk`` edges (5 after
+                                                                 ``apb_rst_n`` falls)
+datapath copies loaded after both resets                         5 edges after ``core_rst_n`` rises
 ===============================================================  ===============================
 
-A configuration write that meets a core reset completes with ``apb_pslverr`` = 1 exactly when it had no
-effect. Both resets must be held for at least 3 cycles of each clock. An APB transfer that an APB reset
-interrupts never completes. RUN is cleared only by a core reset, so it stays set after ENABLE is cleared.
-STATUS.S reads 0xFF from a core reset until the first stop and holds its latched value afterwards. The
-layers' readys are held low while the stop region is being latched, which requires every layer to stay
-within 63 regions of layer 0.
+The slave sees no access phase before the third ``apb_clk`` edge after ``apb_rst_n`` rises, so an access
+whose setup phase is in the first cycle after the rise takes 7 cycles. A configuration write that meets a
+core reset completes with ``apb_pslverr`` = 1 exactly when it had no effect. Both resets must be held for at
+least 3 cycles of each clock. An APB transfer that an APB reset interrupts never completes. RUN is cleared
+only by a core reset, so it stays set after ENABLE is cleared. STATUS.S reads 0xFF from a core reset until the
+first stop and holds its latched value afterwards. The layers' readys are held low while the stop region is
+being latched, which requires every layer to stay within 63 regions of layer 0.

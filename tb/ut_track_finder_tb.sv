@@ -40,6 +40,11 @@ module ut_track_finder_tb;
   localparam int MAX_PROFILES   = 16;
   localparam int FLIGHT_WORDS   = 200;
   localparam int FLIGHT_HOLD    = 6000;
+  localparam int OPEN_WAIT      = 400;
+  localparam int LANE_FILL      = 400;
+
+  // Edge after core_rst_n falls at which the core logic resets. No port may transfer from it on.
+  localparam int RESET_EDGE     = 4;
 
   // ==========================================================================
   // Clocks
@@ -464,6 +469,10 @@ module ut_track_finder_tb;
   int    progress;
   int    last_progress;
   int    stalled;
+  logic  reset_guard;
+  int    reset_edges;
+  logic [3:0]           hits_open;
+  logic [NUM_LANES-1:0] lanes_open;
 
   // Stops the calling process too, since $finish takes effect at the end of the time step
   task automatic bench_fail(input string msg);
@@ -480,6 +489,8 @@ module ut_track_finder_tb;
     quiet         = 1'b0;
     last_progress = 0;
     stalled       = 0;
+    reset_guard   = 1'b0;
+    reset_edges   = 0;
   end
 
   function automatic string progress_report();
@@ -521,6 +532,23 @@ module ut_track_finder_tb;
       bench_fail($sformatf("cycle %0d: hit ready %b, track valid %b during or after the core reset",
                            cycle, hit_ready, track_valid));
     end
+  end
+
+  // Handshakes at each edge after a core reset falls
+  always @(posedge core_sample) begin
+    if (reset_guard) begin
+      reset_edges++;
+      if (reset_edges < RESET_EDGE) begin
+        $display("edge %0d after the core reset: hits took %b, lanes gave %b", reset_edges,
+                 hit_valid & hit_ready, track_valid & track_ready);
+      end
+      else if ((hit_valid & hit_ready) != '0 || (track_valid & track_ready) != '0) begin
+        bench_fail($sformatf("cycle %0d: transfer at edge %0d after the core reset, hits took %b, lanes gave %b",
+                             cycle, reset_edges, hit_valid & hit_ready, track_valid & track_ready));
+      end
+    end
+    hits_open  = hit_valid & hit_ready;
+    lanes_open = track_valid & track_ready;
   end
 
   // ==========================================================================
@@ -1305,6 +1333,84 @@ module ut_track_finder_tb;
     end
   endtask
 
+  // Core reset alone in full-rate traffic, falling just after an edge at which every hit stream and
+  // every lane transferred
+  task automatic reset_open_ports();
+    int waited;
+
+    for (int i = 0; i < 4; i++) begin
+      layer_gap[i]      = 0;
+      lane_ready_pct[i] = 100;
+      lane_burst[i]     = 0;
+    end
+    quiet = 1'b0;
+
+    // Full-rate traffic seldom has the four hit readys high together, because layers 1 and 2 run
+    // ahead and wait for a free buffer. The layers are stopped after region 0 instead, and the lanes
+    // are held meanwhile to queue enough words to give at the edges after the fall.
+    set_stop(0);
+    apb_write(CTRL, 32'h1, 1'b0);
+    wait_layers_through(0);
+    for (int k = 0; k < 4; k++) begin
+      lane_hold[k] = 1'b1;
+    end
+    repeat (LANE_FILL) @(posedge core_clk);
+    waited = 0;
+    do begin
+      @(posedge core_sample);
+      waited++;
+      if (waited > OPEN_WAIT) begin
+        bench_fail($sformatf("hit ready %b, track valid %b %0d cycles after the layers stopped", hit_ready,
+                             track_valid, OPEN_WAIT));
+      end
+    end while (hit_ready != '1 || track_valid != '1);
+
+    // The streams offer from the next edge but one and the lanes turn ready with them
+    @(posedge core_clk);
+    set_stop(NO_STOP);
+    @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      lane_hold[k] = 1'b0;
+    end
+
+    // Fall between two edges
+    @(posedge core_clk);
+    #(period_ns * 0.3ns);
+    core_rst_n  = 1'b0;
+    reset_edges = 0;
+    reset_guard = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      lane_stable[k] = 1'b0;
+    end
+    $display("core reset with every port open at cycle %0d: %s", cycle, progress_report());
+    if (hits_open != '1 || lanes_open != '1) begin
+      bench_fail($sformatf("ports closed in the cycle before the core reset: hits took %b, lanes gave %b",
+                           hits_open, lanes_open));
+    end
+    repeat (RESET_LATENCY) @(posedge core_clk);
+    quiet = 1'b1;
+
+    // Held with the sources offering, then the case restarted
+    apb_write(CTRL, 32'h0, 1'b0);
+    apb_read(STATUS, STATUS_IN_RESET, 1'b0);
+    set_go(1'b0);
+    @(posedge core_clk);
+    restart_all();
+    set_go(1'b1);
+    @(posedge core_clk);
+    #(period_ns * 0.3ns);
+    core_rst_n = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      lane_stable[k] = 1'b1;
+    end
+
+    // Configuration kept
+    check_idle_after_reset();
+    check_windows(0);
+    reset_guard = 1'b0;
+    set_random_rates(40, 60, 20);
+  endtask
+
   task automatic test_core_reset();
     int stop;
     int lane;
@@ -1369,6 +1475,7 @@ module ut_track_finder_tb;
     if (taken[0] + taken[1] + taken[2] + taken[3] != 0) begin
       bench_fail("hits taken before the enable");
     end
+    reset_open_ports();
     quiet = 1'b0;
     apb_write(CTRL, 32'h1, 1'b0);
     check_running();
