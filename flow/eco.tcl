@@ -118,7 +118,14 @@ if {"setup" in $::env(ECO_CHECKS)} {
 }
 if {"hold" in $::env(ECO_CHECKS)} {
   repair_hold $::env(ECO_HOLD_MARGIN) {*}$options
-  repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
+
+  # Under the incremental global route, the resizer could not build the
+  # route of a net that hold repair had split (RSZ-0074), so a round routed
+  # that way leaves slew and capacitance to the func round's repair_design,
+  # which runs ahead of its setup repair
+  if {$route eq "all"} {
+    repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
+  }
 }
 
 # New and moved cells are kept off the clock wires on M1 and M2, where the
