@@ -155,7 +155,7 @@ proc order_by_arrival {insts window_ps} {
   return $order
 }
 
-# The chain's last flop stays last: a flop that the reset decides, or in the
+# The chain's last flop stays last: a spare flop with D tied, or in the
 # chain that carries the apb_clk flops, the flop that clocks the lockup latch
 proc order_chain {insts window_ps} {
   set last [lindex $insts end]

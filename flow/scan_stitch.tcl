@@ -237,11 +237,15 @@ set apb_order [serpentine $apb_units]
 # ============================================================================
 # Chain ends
 # ============================================================================
-# Every chain ends on a flop whose next state the reset decides, so that no
-# scan_out pin is unknown after reset. Such a flop is one whose D pin is
-# driven by a gate that reads a reset net: the output of a reset
-# synchronizer, or a buffer or inverter of it. Of these, the one nearest to
-# the chain's last flop moves to the end. Synchronizer stages never move.
+# No scan_out pin may be unknown after reset. A core_clk chain ends on the
+# spare flop nearest to its last flop, since a spare's D is tied and its
+# state is known from the first clock edge. A flop that the reset decides is
+# not enough there: the predictor's output data take their reset, then load
+# unreset sums while the output is not valid, and a chain that ended on one
+# left scan_out[0] unknown after reset. The apb_clk flops hold no spare, so
+# their chain ends on a flop whose next state the reset decides, one whose D
+# pin is driven by a gate that reads a reset net: the output of a reset
+# synchronizer, or a buffer or inverter of it. Synchronizer stages never move.
 set reset_nets {}
 set frontier {}
 foreach inst $flops {
@@ -285,13 +289,29 @@ proc is_reset_flop {inst} {
   return 0
 }
 
-proc end_on_reset_flop {order label} {
+proc is_tied_spare {inst} {
+  if {![regexp {^spare_.*_flop$} [plain_name $inst]]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [list $::env(TIELO_CELL) $::env(TIEHI_CELL)]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc end_on_known_flop {order label rule} {
   lassign [center [lindex $order end]] end_x end_y
   set best -1
   set nearest inf
   set index 0
   foreach inst $order {
-    if {[is_reset_flop $inst]} {
+    if {[$rule $inst]} {
       lassign [center $inst] x y
       set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
       if {$distance < $nearest} {
@@ -302,7 +322,7 @@ proc end_on_reset_flop {order label} {
     incr index
   }
   if {$best < 0} {
-    error "scan_stitch: $label holds no flop that the reset decides"
+    error "scan_stitch: $label holds no flop for which $rule holds"
   }
   set chosen [lindex $order $best]
   return [list {*}[lreplace $order $best $best] $chosen]
@@ -310,10 +330,10 @@ proc end_on_reset_flop {order label} {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain != $apb_chain} {
-    lset chains $chain [end_on_reset_flop [lindex $chains $chain] "chain $chain"]
+    lset chains $chain [end_on_known_flop [lindex $chains $chain] "chain $chain" is_tied_spare]
   }
 }
-set apb_order [end_on_reset_flop $apb_order "the apb_clk flops"]
+set apb_order [end_on_known_flop $apb_order "the apb_clk flops" is_reset_flop]
 
 # ============================================================================
 # Stitching
@@ -555,8 +575,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[regexp {\.stage1_q} [plain_name [lindex $traced end]]]} {
     error "scan_stitch: chain $chain ends on a synchronizer's first stage"
   }
-  if {![is_reset_flop [lindex $traced end]]} {
-    error "scan_stitch: chain $chain ends on [plain_name [lindex $traced end]], which the reset does not decide"
+  set last [lindex $traced end]
+  if {![is_tied_spare $last] && !($chain == $apb_chain && [is_reset_flop $last])} {
+    error "scan_stitch: chain $chain ends on [plain_name $last], whose state after reset is not known"
   }
   lappend lines [format "chain %d  %5d flops" $chain [llength $traced]]
 }
