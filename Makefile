@@ -118,11 +118,19 @@ check-views: $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_
 report-spares-final: $(FINAL_ODB)
 	$(MAKE) --no-print-directory report-spares SPARES_ODB=$(FINAL_ODB)
 
+# Outline, rows and pins against release 1.0's, from the final DEF
+PINS_START := signoff/release-1.0-pins.def
+
+check-pins: $(FINAL_DEF)
+	@mkdir -p $(RESULT_DIR)/reports
+	python3 scripts/check_pins.py --start $(PINS_START) --layout $(FINAL_DEF) \
+	  --report $(RESULT_DIR)/reports/check_pins.txt
+
 own-checks: reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice check-views report-spares-final \
-            report-hold-cells report-power
+            report-hold-cells report-power check-pins
 
 .PHONY: reset-sim reset-sim-final scan-shift check-vt-mix report-clock-tree check-bitslice report-power check-views own-checks \
-        report-spares-final \
+        report-spares-final check-pins \
         $(foreach corner,$(VIEW_CORNERS),check-views-$(corner)) $(VIEW_SDC_CHECKS)
 
 # ============================================================================
@@ -191,7 +199,7 @@ hold-shift: hold-shift-route hold-shift-eco
 # prerequisites, so these targets rebuild no stage.
 BAD_DIR      := $(BUILD_DIR)/own-checks-bad
 BAD_VERDICTS := $(BAD_DIR)/verdicts.txt
-BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares power hold-cells
+BAD_CASES    := reset-sim scan-shift vt-mix clock-tree bitslice floorplan views spares power hold-cells pins
 
 BAD_GOOD_ODB := $(RESULT_DIR)/cts.odb
 BAD_NETLIST  := $(BAD_DIR)/scan_shift/cts.v
@@ -206,6 +214,7 @@ views_VERDICT      := --verdict VIEWS
 spares_VERDICT     := --verdict SPARES
 power_VERDICT      := --verdict POWER_REPORT
 hold_cells_VERDICT := --verdict HOLD_CELLS
+pins_VERDICT       := --verdict PINS
 floorplan_VERDICT  := --pass-line '^check_floorplan: all passed' --fail-line '^check_floorplan: [0-9]+ failed'
 
 # $(call expect,CHECK,INPUT,pass|fail|verdict) runs the check command that follows
@@ -315,6 +324,24 @@ bad-hold-cells:
 	  $(call expect,hold_cells,open_hold,fail) $(OPENROAD) scripts/report_hold_cells.tcl || status=1; \
 	exit $$status
 
+# The start itself, and copies with track_data[65] moved 432 nm down the east
+# edge, past track_data[66], and with the die one row lower
+bad-pins:
+	@mkdir -p $(BAD_DIR)/pins
+	@sed 's/+ FIXED ( 198678 47532 ) N/+ FIXED ( 198678 47100 ) N/' $(PINS_START) > $(BAD_DIR)/pins/moved.def
+	@sed 's/^DIEAREA ( 0 0 ) ( 198720 99360 )/DIEAREA ( 0 0 ) ( 198720 99090 )/' $(PINS_START) > $(BAD_DIR)/pins/lower.def
+	@status=0; \
+	for case in moved lower; do \
+	  cmp -s $(PINS_START) $(BAD_DIR)/pins/$$case.def && { echo "bad-pins: $$case.def was not changed"; status=1; }; \
+	done; \
+	$(call expect,pins,good,verdict) python3 scripts/check_pins.py --start $(PINS_START) --layout $(PINS_START) \
+	  --report $(BAD_DIR)/pins/good.txt || status=1; \
+	for case in moved lower; do \
+	  $(call expect,pins,$$case,fail) python3 scripts/check_pins.py --start $(PINS_START) \
+	    --layout $(BAD_DIR)/pins/$$case.def --report $(BAD_DIR)/pins/$$case.txt || status=1; \
+	done; \
+	exit $$status
+
 # The FF views against the tables of make check-views: the SS models in
 # their place, the longest-path model read for min analysis, LEFs that lack
 # one pin, hold one 1 um in from the outline or obstruct M4 only up to 0.349
@@ -411,7 +438,7 @@ bitslice-excerpt:
 
 .PHONY: bitslice-excerpt
 
-# The sign-off's [frozen] start: outline, rows and pins of release 1.0's final
+# The start of make check-pins: outline, rows and pins of release 1.0's final
 # DEF, from a build of commit 931c9b2
 PINS_DEF_SOURCE ?= release 1.0 (commit 931c9b2), build/ut_track_finder/final.def
 

@@ -3,7 +3,7 @@
 # pins_def.py : die, rows and pins of a final DEF
 # ============================================================================
 """Writes the outline, rows and pins of a routed DEF as a DEF of its own, the
-start that the sign-off's [frozen] check compares a later layout with."""
+start that scripts/check_pins.py compares a later layout with."""
 
 import argparse
 import re

@@ -12,11 +12,9 @@ gds   = "build/ut_track_finder/final.gds"
 # ============================================================================
 # Outline and pins of release 1.0
 # ============================================================================
-# The start holds release 1.0's die, rows and pins alone (make pins-def)
-[frozen]
-start  = "signoff/release-1.0-pins.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.1 rebuilds the layout inside release 1.0's die and pins"
+# make check-pins compares the final DEF's die, rows and pins with
+# signoff/release-1.0-pins.def. The frozen check cannot take that file as its
+# start, since it stops on a start that holds no cell.
 
 # ============================================================================
 # Macros
