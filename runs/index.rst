@@ -248,3 +248,23 @@ table.
      - 1 after the third scratch route
      - \-
      - eco-patch-route.rst
+   * - core-reset-bench
+     - c365ae9
+     - bench, core reset in full-rate traffic, against the RTL of 2f71890 and df81aa2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - core-reset-bench.rst
+   * - reset-fix-build
+     - df81aa2, 4a22e9d
+     - full sign-off: frozen stopped, four-state reset check failed on ``scan_out[0]``
+     - +30.67
+     - 0
+     - +19.40 (FF)
+     - none
+     - 0
+     - 69,689
+     - reset-fix-build.rst

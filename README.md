@@ -82,40 +82,53 @@ then setup and hold in func, then a threshold swap that leaves the wires as they
 `LANES_PER_ENGINE` is 1, set from the trial synthesis (runs/sizing.rst). Flat timing across a hierarchy does
 not apply, because the block is flat.
 
-Two changes follow v1.0 on main and leave the layout as it is. `make report-clock-tree` now also reads
-the routed block with final.spef, and its figures on release-1.0's build are in section 1
-(runs/release-1.0/clock_tree_routed.txt). `make own-checks-bad` fails it on a SPEF whose one clock leaf
-carries 60 times its capacitance. The views' rebuild rule names constraints/shift.sdc, and the views built
-again under it on release-1.0's build equal those of run window-cap-signoff, but for the date line of each
-SPEF. These close items 5 and 7 of doc/release.rst section 6.
+Main is not signed off. Its figures in section 1 are still release 1.0's, from commit 931c9b2, and main
+no longer rebuilds that layout (tag `v1.0` does).
 
-Release 1.1 is in progress on main and is not signed off. Its flow has not yet been built past detailed
-route, so every figure in section 1 is still release 1.0's, from commit 931c9b2, and main does not
-rebuild that layout (release 1.0 stays buildable from its commit). Done on main so far:
+Since v1.0 the RTL has changed once. The core logic takes its reset from a third flop behind the core
+reset synchronizer, one `core_clk` edge after the synchronized reset has closed every hit ready and track
+valid, so no port takes or gives a word at the edge where the logic behind it resets (commit df81aa2,
+specification sections 5.2 and 10.5). The ports still fall at the third edge after `core_rst_n` falls, the
+logic resets at the fourth, and the earliest hit ready comes 5 edges after the rise instead of 4. The
+bench's `core_reset` run now also resets the slice in full-rate traffic with every port open and fails on
+a transfer from the fourth edge on. Run with release 1.0's RTL and its reset edge (the third), it fails
+(runs/core-reset-bench.rst). The specification also states the stream rates, the skid buffer's wait and
+the reset and APB latencies as built (sections 4.3, 10.1, 10.4 and 10.5).
 
-- Baseline (runs/hold-baseline.rst): `make report-hold-cells` and `make hold-shift` count the hold cells
-  by class and unit and measure the hold lost from global to detailed route and across the ECO. Release
-  1.0's layout, rebuilt, holds 6,775 hold cells (494 um2) in its final database, 5,552 of them on scan
-  inputs, so release 1.1 aims at 3,387 at most.
+The change needs a new layout. Run reset-fix-build (`make signoff` with build/ empty, under df81aa2 and,
+from the ECO on, 4a22e9d) passed 29 sign-off checks in both modes at SS, TT and FF, crossings included,
+with setup +30.7 ps at SS and hold +19.4 ps at FF (runs/reset-fix-build.rst). It is not signed off:
+
+- the frozen check stopped on its start, which holds release 1.0's die, rows and pins but no cell. Commit
+  65ba5d9 drops the [frozen] table and compares them with `make check-pins`, which passed on that build's
+  final DEF and fails on a moved pin and a lower die (`make bad-pins`);
+- the four-state reset check failed its final netlist, since chain 0 ended on a flop that the reset
+  decides but that then loads unreset data, and `scan_out[0]` stayed unknown. Commit c69e4fb ends each
+  `core_clk` chain on its nearest spare flop, whose D is tied, and the check passes on the stitched
+  netlist of that build's placement;
+- the own checks after the reset check did not run on it.
+
+A rebuild from c69e4fb, every stage from scan stitching on, had not finished when this README was written.
+
+Main's flow also differs from release 1.0's in what follows, none of it yet signed off:
+
 - Chains reordered after the tree by FF clock arrival (flow/scan_order.tcl), HB delay cells for hold repair
   only, power recovery before hold repair, hold margins by class from the measured route loss
   (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
-  threshold stage that checks hold in both modes and gives back LVT for leakage, and `make report-power`.
-  The last two have not run on a release 1.1 layout. At global route the hold cells fall from 6,652 to
-  3,834 at release 1.0's 23 ps, but the committed margins by class (24 ps, 29 ps) give 4,944 cells and
-  more hold-cell area than release 1.0 (502 against 485 um2). The margins that a 5 ps ECO margin would
-  allow give 892 (runs/groute-order.rst).
-- Sign-off's frozen check holds the outline, rows and pins to release 1.0's (signoff/release-1.0-pins.def,
-  `make pins-def`). `make own-checks` now includes the spare report, the hold-cell count and the power
-  report on the final database.
-- ECO route mode `patch` (flow/eco.tcl): on release 1.0's rebuilt layout its scratch route ends with one
-  short between a held clock leaf and a hold cell's net, so it is not the default (runs/eco-patch-route.rst).
+  threshold stage that checks hold in both modes and gives back LVT for leakage (1,137 cells back to RVT
+  in run reset-fix-build), and `make report-power`. At global route the committed margins (24 ps, 29 ps)
+  give 4,944 hold cells against release 1.0's 6,652, but more hold-cell area (502 against 485 um2)
+  (runs/groute-order.rst, runs/hold-baseline.rst).
+- `make own-checks` includes the spare report, the hold-cell count, the power report and the pin check on
+  the final database.
+- ECO route mode `patch` (flow/eco.tcl) is not the default: on release 1.0's rebuilt layout its scratch
+  route ends with one short between a held clock leaf and a hold cell's net (runs/eco-patch-route.rst).
+  The ECO's func round routes the whole block with a 20 ps hold margin.
 - Views: the shift SDC view is written by OpenSTA after sourcing constraints/shift.sdc, the abstract LEF
   obstructs the whole die, and `make check-views` reads both SDC views at SS and FF (doc/integration.rst
   section 9.4, on the layout of run release-1.0).
-- Open for 1.1: a clean patch ECO and its hold change on untouched endpoints (the 20 ps ECO margin stays
-  until then, and with it the hold-cell and area goals are not met), a full build, the sign-off and the
-  release run. doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
+- `make report-clock-tree` reads the routed block with final.spef as well as the tree stage.
+- doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
 
 Open items and known limits of release 1.0 are listed in doc/release.rst sections 5 and 6. In short:
 
@@ -156,7 +169,8 @@ are given in the following table.
 | `make views` | hand-off views: abstract LEF, Liberty at SS and FF with a min-analysis file each, netlist, SPEF, SDC (doc/integration.rst section 9) |
 | `make check-views` | reads the views back and compares every port's slack with the routed block's at SS and FF |
 | `make picture` | the picture above, from the final database |
-| `make own-checks` | scan shift, four-state reset, Vt count, clock tree at the tree stage and routed, bit-slice report and views read-back on the built layout |
+| `make own-checks` | scan shift, four-state reset, Vt count, clock tree at the tree stage and routed, bit-slice report, views read-back, spare report, hold-cell count, power report and pin check on the built layout |
+| `make check-pins` | compares the final DEF's die, rows and pins, and their order on each edge, with release 1.0's (signoff/release-1.0-pins.def) |
 | `make signoff` | the whole flow from a clean checkout to GDS, the views and the picture, the full sign-off run and the own checks |
 | `make own-checks-bad` | runs each own check on a good input and on copies spoiled in one place, which must fail |
 | `make report-hold-cells HOLD_ODB=FILE` | hold cells by class and unit, their area and TT power, and the FF hold slack of every endpoint by class |
