@@ -277,8 +277,8 @@ They are given in the following table, each with its outcome and the test or run
 
 The plan of release 1.1 was reviewed before its flow changes, by working cases through release 1.0's
 layout and records. Its cases are given in the following table, each with its outcome and the run or
-check that closes it. Release 1.1 has not yet had a full build, so the table says where a case is still
-open.
+check that closes it. Main's flow, which carries these changes, has had one full build (run
+reset-fix-build), which is not signed off, so the table says where a case is still open.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +309,10 @@ open.
        are the tail of chain 2 (``SCAN_APB_CHAIN``). The reordered chains are traced and checked in
        flow/scan_order.tcl.
      - run groute-order: scan-shift simulation on all eight chains and the four-state reset simulation
-       on the reordered tree-stage netlist, both passed. The sign-off's crossings check on a reordered
-       layout has not run (open).
+       on the reordered tree-stage netlist, both passed. In run reset-fix-build the sign-off's crossings
+       check passed on the reordered final layout, but its four-state reset check failed with
+       ``scan_out[0]`` unknown: chain 0 ended on a reset flop that loads unreset data after reset. Chains
+       of ``core_clk`` now end on spare flops with D tied (c69e4fb), not yet built to the end (open).
    * - H3
      - The post-route ECO routes the whole block again, which moves hold on untouched endpoints by
        several ps, so its margin is 20 ps. A changed-net route reroutes clock leaves beside new SI hold
@@ -331,8 +333,9 @@ open.
      - Power recovery before detailed route (flow/groute.tcl), where hold repair follows. After the ECO
        only threshold swaps, each kept while FF hold stays above the margin in both modes, with the shift
        mode checked in sessions of its own. Clock cells and synchronizers are left alone.
-     - Power recovery ran in run groute-order (2,242 cells resized). The threshold stage has not run on a
-       release 1.1 layout (open).
+     - Power recovery ran in run groute-order (2,242 cells resized). In run reset-fix-build the threshold
+       stage moved 1,137 cells back to RVT and held 25, and FF hold was +19.40 ps in func and +18.99 ps
+       in shift after the swaps. That layout is not signed off (open).
    * - H5
      - The shift SDC view is written once in the SS session, so its port budgets are numbers off by about
        117 ps at FF (mean clock arrival 292.1 ps at SS, 175.5 ps at FF).
@@ -342,4 +345,4 @@ open.
      - Both landed on main. On the layout of run release-1.0, ``make check-views`` read the func and
        shift SDC views within 2.40 ps of the committed SDCs at SS and FF, and failed a shift view written
        as numbers (123.0 ps off at FF) and a LEF with an open strip (doc/integration.rst section 9.4).
-       Not yet run on a release 1.1 layout.
+       Run reset-fix-build wrote the views but stopped before ``make check-views`` (open).

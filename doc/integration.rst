@@ -85,9 +85,10 @@ sign-off's clock check measured.
 
 Both resets are active low and asynchronous at the pin, and each passes a two-flop synchronizer in every
 domain that it clears (specification section 5.2). Both clocks must run while either reset is asserted,
-because the resets act synchronously after their synchronizers. The core logic takes its reset one
-``core_clk`` edge after the hit readys and track valids have fallen, so the sources and consumers need not
-close their handshakes when ``core_rst_n`` falls. The least time that each reset must be
+because the resets act synchronously after their synchronizers. In the RTL after release 1.0 the core logic
+takes its reset one ``core_clk`` edge after the hit readys and track valids have fallen, so the sources and
+consumers need not close their handshakes when ``core_rst_n`` falls. Release 1.0 resets its logic at the
+edge where the ports fall (doc/release.rst section 5). The least time that each reset must be
 held, and the cycle latencies from the reset pins to the ports, are given in specification section 10.5. The
 SDC bounds each reset pin to the first stage of its synchronizers by one period of that stage's clock,
 ignoring clock latency, with no hold check.

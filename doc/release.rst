@@ -127,6 +127,12 @@ The limits below are part of the release. Each names the figure that bounds it a
     section 4.3), and the hit streams are held meanwhile (doc/integration.rst section 6). The 13 cycles of
     each later block pair are search, so a 256 x 256 doublet issues 65,536 quadruplets in 119,616 cycles,
     about 0.55 a cycle, although its fit lane could take one a cycle.
+11. A hit stream or a lane can transfer a word at the third ``core_clk`` edge after ``core_rst_n`` falls,
+    the edge at which the ingest and the lanes take their reset, because their ready and valid registers
+    fall on the same synchronized reset. The word is lost while the source counts it taken, so a source
+    must not offer words, and a consumer must not take them, when ``core_rst_n`` falls. The RTL after 1.0
+    closes the ports one edge before the logic resets (runs/core-reset-bench.rst) and has no signed-off
+    layout yet (README.md section 2).
 
 6. Open items
 =============
