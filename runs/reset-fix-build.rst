@@ -66,6 +66,11 @@ DRC, routing violations                   0, 0                0, 0
 mutants killed, all and control           28 of 30, 19 of 20  28 of 30, 19 of 20
 ========================================  ==================  ==================
 
+``make report-hold-cells`` on the final database, run after the sign-off, counts 4,939 hold cells of
+503.0 um2 (4,500 on scan inputs), against 6,775 and 494 um2 on release 1.0's rebuilt layout (run
+hold-baseline). The worst FF hold is +19.86 ps on scan inputs, +20.63 ps on functional inputs and +19.40 ps
+on macro pins (runs/reset-fix-build/hold_cells.txt).
+
 The crossings check passed on chains reordered by clock arrival and on the new third flop of the core
 reset synchronizer. The threshold stage moved 1,137 cells back to RVT and held 25 on short hold paths
 (runs/reset-fix-build/eco_vt.txt). The picture of the final database is runs/reset-fix-build.png.
@@ -105,6 +110,7 @@ keeps its reset-decided apb_clk end, which was known in this run.
 ==========
 
 The own checks after the reset check (scan shift, threshold mix, clock tree, bit-slice report, views
-read-back, spare report, hold-cell count, power report) did not run on this build, and no ``--release`` or
+read-back, spare report, power report) did not run on this build, the hold-cell count and the pin check
+ran by hand, and no ``--release`` or
 ``--record`` run was made. The layout is superseded by the rebuild from c69e4fb, which changes every stage
 from scan stitching on.

@@ -116,9 +116,10 @@ Main's flow also differs from release 1.0's in what follows, none of it yet sign
   only, power recovery before hold repair, hold margins by class from the measured route loss
   (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
   threshold stage that checks hold in both modes and gives back LVT for leakage (1,137 cells back to RVT
-  in run reset-fix-build), and `make report-power`. At global route the committed margins (24 ps, 29 ps)
-  give 4,944 hold cells against release 1.0's 6,652, but more hold-cell area (502 against 485 um2)
-  (runs/groute-order.rst, runs/hold-baseline.rst).
+  in run reset-fix-build), and `make report-power`. With the committed margins (24 ps, 29 ps) the final
+  layout of run reset-fix-build holds 4,939 hold cells of 503.0 um2, against 6,775 and 494 um2 in release
+  1.0's rebuilt layout, and 9,916 um2 of cells against 9,816 (runs/reset-fix-build.rst,
+  runs/hold-baseline.rst).
 - `make own-checks` includes the spare report, the hold-cell count, the power report and the pin check on
   the final database.
 - ECO route mode `patch` (flow/eco.tcl) is not the default: on release 1.0's rebuilt layout its scratch
