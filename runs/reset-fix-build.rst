@@ -103,7 +103,8 @@ in every cycle while its output is not valid. scan_stitch chose a chain's last f
 whose D gate reads a reset net, which this flop satisfies. Commit c69e4fb ends each ``core_clk`` chain on
 its nearest spare flop, whose D is tied low, so its state is known from the first clock edge. On this
 run's placed database the chains then end on spare flops of both engines, the configuration and both
-lanes, and the four-state check of the stitched netlist passed with every ``scan_out`` bit known. Chain 2
+lanes, the four-state check of the stitched netlist passed with every ``scan_out`` bit known, and the
+scan-shift simulation passed on all eight chains of that netlist. Chain 2
 keeps its reset-decided apb_clk end, which was known in this run.
 
 4. Not run
