@@ -108,7 +108,9 @@ with setup +30.7 ps at SS and hold +19.4 ps at FF (runs/reset-fix-build.rst). It
   netlist of that build's placement;
 - the own checks after the reset check did not run on it.
 
-A rebuild from c69e4fb, every stage from scan stitching on, had not finished when this README was written.
+A rebuild from c69e4fb, every stage from scan stitching on, reached detailed route with no violation
+(setup +11.61 ps at SS and hold +14.27 ps at FF after global route). Its ECO rounds, sign-off and own
+checks have not run.
 
 Main's flow also differs from release 1.0's in what follows, none of it yet signed off:
 
