@@ -436,7 +436,16 @@ bitslice-excerpt:
 	  --check $(RESULT_DIR)/reports/bitslice_check.txt --paths $(LANE_PATHS_DIR)/lane_paths.txt \
 	  --signoff $(SIGNOFF_OUT)/full --out $(RUN_DIR)/bitslice.txt
 
-.PHONY: bitslice-excerpt
+# Every measured figure of doc/integration.rst, from the built layout, its
+# views, make check-views' tables and the full sign-off run. Nothing is
+# rebuilt, and a missing input stops it.
+INTEGRATION_SECTIONS ?=
+
+report-integration:
+	python3 scripts/integration_figures.py --signoff $(SIGNOFF_OUT)/full --results $(RESULT_DIR) \
+	  $(if $(INTEGRATION_SECTIONS),--sections $(INTEGRATION_SECTIONS))
+
+.PHONY: bitslice-excerpt report-integration
 
 # The start of make check-pins: outline, rows and pins of release 1.0's final
 # DEF, from a build of commit 931c9b2

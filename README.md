@@ -181,6 +181,7 @@ are given in the following table.
 | `make report-spares` | every spare cell with master, place and unit, judged |
 | `make report-power` | power at TT on the workload's activity, leakage at SS and the share of gated flops |
 | `make bitslice-excerpt RUN=NAME` | writes runs/NAME/bitslice.txt from a signed-off build: the bit-slice report's first register of each lane and stage, its verdict, and the worst paths through the bit-slice registers |
+| `make report-integration` | prints every measured figure of doc/integration.rst from the built layout, its views, make check-views' tables and the full sign-off run, one section at a time with `INTEGRATION_SECTIONS=3,5` |
 | `python3 model/gen_cases.py` | rewrites the cases under tests/cases from the reference model |
 
 Thread counts are pinned by `THREADS` (4 by default) and `DROUTE_THREADS` (12, detailed route and the ECO's
@@ -196,6 +197,7 @@ The folders are given in the following table.
 | tb/ | the testbench, and the project's model of the register-file macro |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | the generated cases, written by model/gen_cases.py |
+| tests/integration_figures/ | a hand-written case of make check-views' tables for scripts/integration_figures.py |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | the Yosys and OpenROAD scripts, one per stage, their settings and the picture |
 | scripts/ | the project's own checks and the run record excerpts |
