@@ -45,6 +45,7 @@ NEAR_PAIRS    = 1
 QUEUED_COUNTS = (12, 9, 14, 11, 13, 8)
 RATE_REGIONS  = 4
 FLIGHT_HITS   = 32
+HAND_WRITTEN  = ("views_tables",)
 FLIGHT_SHARE  = 0.9
 
 
@@ -1158,6 +1159,8 @@ def compare(generated, committed):
                 differences.append("differs " + path)
     for folder, _, files in os.walk(committed):
         relative = os.path.relpath(folder, committed)
+        if relative.split(os.sep)[0] in HAND_WRITTEN:
+            continue
         for name in files:
             if not os.path.isfile(os.path.join(generated, relative, name)):
                 differences.append("extra " + os.path.join(relative, name))

@@ -196,8 +196,7 @@ The folders are given in the following table.
 | rtl/ | the RTL, one module per file, package first |
 | tb/ | the testbench, and the project's model of the register-file macro |
 | model/ | the bit-exact reference model and the case generator |
-| tests/cases/ | the generated cases, written by model/gen_cases.py |
-| tests/integration_figures/ | a hand-written case of make check-views' tables for scripts/integration_figures.py |
+| tests/cases/ | the generated cases, written by model/gen_cases.py, and in views_tables/ a hand-written case of make check-views' tables for scripts/integration_figures.py |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | the Yosys and OpenROAD scripts, one per stage, their settings and the picture |
 | scripts/ | the project's own checks and the run record excerpts |
