@@ -307,11 +307,14 @@ bad-floorplan:
 
 bad-spares:
 	@$(call spoil,spares,$(BAD_GOOD_ODB),$(BAD_DIR)/spares/floating.odb)
+	@$(call spoil,chain_end,$(BAD_GOOD_ODB),$(BAD_DIR)/spares/chain_end.odb)
 	@status=0; \
 	CHECK_ODB=$(BAD_GOOD_ODB) CHECK_REPORT_DIR=$(BAD_DIR)/spares/good \
 	  $(call expect,spares,good,verdict) $(OPENROAD) scripts/report_spares.tcl || status=1; \
-	CHECK_ODB=$(BAD_DIR)/spares/floating.odb CHECK_REPORT_DIR=$(BAD_DIR)/spares/floating \
-	  $(call expect,spares,floating,fail) $(OPENROAD) scripts/report_spares.tcl || status=1; \
+	for case in floating chain_end; do \
+	  CHECK_ODB=$(BAD_DIR)/spares/$$case.odb CHECK_REPORT_DIR=$(BAD_DIR)/spares/$$case \
+	    $(call expect,spares,$$case,fail) $(OPENROAD) scripts/report_spares.tcl || status=1; \
+	done; \
 	exit $$status
 
 # open_hold.odb holds a hold cell whose loads were moved onto its input net

@@ -222,6 +222,21 @@ proc spoil_spares {block} {
 }
 
 # ============================================================================
+# Chain end off its port
+# ============================================================================
+# scan_out[0] moves onto a net of its own, so that the spare flop that ends
+# chain 0 drives no port
+proc spoil_chain_end {block} {
+  set bterm [$block findBTerm "scan_out\[0\]"]
+  if {$bterm eq "NULL"} {
+    error "make_bad_inputs: no port scan_out\[0\] in [setting BAD_SOURCE]"
+  }
+  set net [$bterm getNet]
+  $bterm connect [odb::dbNet_create $block bad_scan_out_0]
+  puts "make_bad_inputs: scan_out\[0\] taken off [$net getName]"
+}
+
+# ============================================================================
 # Hold cell left open
 # ============================================================================
 # The loads of the first hold cell that drives no port move onto its input
@@ -278,6 +293,7 @@ if {$case eq "netlist"} {
     bitslice  { spoil_bitslice $block }
     floorplan { spoil_floorplan $block }
     spares    { spoil_spares $block }
+    chain_end { spoil_chain_end $block }
     hold_load { spoil_hold_load $block }
     default   { error "make_bad_inputs: no case $case" }
   }

@@ -247,9 +247,6 @@ proc chain_verdict {name} {
   }
   lassign [dict get $::chain_of $name] chain position
   set order [dict get $::chain_order $chain]
-  if {$position == [llength $order] - 1} {
-    return "ends chain $chain"
-  }
   if {$position == 0} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
   } else {
@@ -262,8 +259,15 @@ proc chain_verdict {name} {
   if {[next_in_chain $net] ne [list flop $name]} {
     return "not reached from position [expr {$position - 1}] of chain $chain"
   }
-  set next [lindex $order [expr {$position + 1}]]
+  # A core_clk chain ends on a spare flop, whose QN then drives scan_out
   set reached [next_in_chain [[[dict get $::flops_by_name $name] findITerm QN] getNet]]
+  if {$position == [llength $order] - 1} {
+    if {$reached ne [list port "scan_out\[$chain\]"]} {
+      return "ends chain $chain without reaching scan_out\[$chain\]"
+    }
+    return ""
+  }
+  set next [lindex $order [expr {$position + 1}]]
   if {$reached ne [list flop $next]} {
     return "does not reach position [expr {$position + 1}] of chain $chain"
   }
