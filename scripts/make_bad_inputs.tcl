@@ -76,6 +76,7 @@ proc spoil_vt_mix {block} {
   set wanted [expr {int(ceil([llength $cells] * $::slvt_share_pct / 100.0))}]
   foreach inst $cells {
     if {$slvt >= $wanted} break
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
     set twin [[ord::get_db] findMaster ${stem}SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {
