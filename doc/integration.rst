@@ -13,7 +13,8 @@ distributor, and the track lanes leave on the east edge.
 
 The outline is 198.72 x 99.36 um, fixed at RTL freeze (run place-lpe1). Signals are routed on M7 and below,
 and the block's own supply mesh takes M8 and M9.
-The figures below come from run release-1.0 (commit 931c9b2) unless another run is named.
+The figures below come from run release-1.0.1 (doc/release.rst section 1) unless another run is named,
+and ``make report-integration`` prints each measured one from a built layout and its sign-off.
 
 2. Pins
 =======
@@ -56,7 +57,7 @@ VSS    10       2.28 + 21.6 k, for k = 0 to 9
 
 The block's grid joins the M1 rails to these straps through M5 to M8 (doc/floorplan.rst section 4). The
 chip's grid must connect to every strap, because the sign-off took each one as an ideal supply when it
-found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.67% on VSS. The chip's own drop to the
+found a static drop of 1.94% on VDD (13.6 mV at TT, 0.7 V) and 1.66% on VSS. The chip's own drop to the
 straps comes on top. In a column of slices the straps of every slice stand at the same x, and each stops
 short of the north and south edges, so the chip bridges them from slice to slice.
 
@@ -76,19 +77,18 @@ clock pin in func mode is given in the following table.
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    292.1 ps  216.7 ps  175.5 ps
-apb_clk     338.7 ps  250.2 ps  197.5 ps
+core_clk    292.0 ps  216.7 ps  175.6 ps
+apb_clk     339.4 ps  250.5 ps  197.5 ps
 ==========  ========  ========  ========
 
-The 323 ``core_clk`` registers on port paths are clocked within 16.4 ps of that mean at SS, as the
+The 325 ``core_clk`` registers on port paths are clocked within 26.9 ps of that mean at SS, as the
 sign-off's clock check measured.
 
 Both resets are active low and asynchronous at the pin, and each passes a two-flop synchronizer in every
 domain that it clears (specification section 5.2). Both clocks must run while either reset is asserted,
-because the resets act synchronously after their synchronizers. In the RTL after release 1.0 the core logic
-takes its reset one ``core_clk`` edge after the hit readys and track valids have fallen, so the sources and
-consumers need not close their handshakes when ``core_rst_n`` falls. Release 1.0 resets its logic at the
-edge where the ports fall (doc/release.rst section 5). The least time that each reset must be
+because the resets act synchronously after their synchronizers. The core logic takes its reset one
+``core_clk`` edge after the hit readys and track valids have fallen, so the sources and consumers need not
+close their handshakes when ``core_rst_n`` falls. The least time that each reset must be
 held, and the cycle latencies from the reset pins to the ports, are given in specification section 10.5. The
 SDC bounds each reset pin to the first stage of its synchronizers by one period of that stage's clock,
 ignoring clock latency, with no hold check.
@@ -110,29 +110,30 @@ at a port of the group.
 =============  ================================================  ===  =========  ==============  =============
 group          ports                                             dir  budget     setup, SS (ps)  hold, FF (ps)
 =============  ================================================  ===  =========  ==============  =============
-hit inputs     ``hit*_valid``, ``hit*_eor``, ``hit*_data``       in   580 ps     +30.9           +21.2
-hit readys     ``hit*_ready``                                    out  580 ps     +57.2           +74.7
-track ready    ``track_ready``                                   in   360 ps     +46.4           +22.5
-track outputs  ``track_valid``, ``track_eor``, ``track_data``    out  400 ps     +185.8          +56.6
-APB inputs     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in   4 ns       +5,400.7        +43.2
+hit inputs     ``hit*_valid``, ``hit*_eor``, ``hit*_data``       in   580 ps     +33.0           +23.1
+hit readys     ``hit*_ready``                                    out  580 ps     +66.5           +63.5
+track ready    ``track_ready``                                   in   360 ps     +38.1           +25.7
+track outputs  ``track_valid``, ``track_eor``, ``track_data``    out  400 ps     +154.7          +58.1
+APB inputs     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in   4 ns       +5,465.5        +45.4
                ``apb_paddr``, ``apb_pwdata``
-APB outputs    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out  4 ns       +5,643.1        +59.4
-scan inputs    ``scan_en``, ``scan_in``                          in   446 ps     +145.5          +24.4
-scan output    ``scan_out``                                      out  446 ps     +50.6           +117.0
-resets         ``core_rst_n``, ``apb_rst_n``                     in   section 4  +82.0, +19.5    not checked
+APB outputs    ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out  4 ns       +5,652.6        +61.5
+scan inputs    ``scan_en``, ``scan_in``                          in   446 ps     +121.4          +27.8
+scan output    ``scan_out``                                      out  446 ps     +53.0           +99.7
+resets         ``core_rst_n``, ``apb_rst_n``                     in   section 4  +83.0, +31.5    not checked
 =============  ================================================  ===  =========  ==============  =============
 
 ``scan_en`` is held at 0 in func mode, so the scan input slacks are those of ``scan_in``. The reset pins are
 timed by the bounds of section 4 alone, with no port budget and no hold check.
 
-The worst setup path of the whole block at SS is the last row's, from ``apb_rst_n`` to the first stage of
-the synchronizer that clears the configuration registers in ``core_clk``. Among the budgeted ports the hit
-inputs are the tightest, from ``hit0_valid`` to the ready register of ingest 0, which is also the block's
-worst setup path at TT and FF. Inside, the hit data go straight into pin flops and every ready comes from a
-flop.
+The tightest port path at SS is the last row's, from ``apb_rst_n`` to the first stage of the synchronizer
+that clears the configuration registers in ``core_clk``, 1 ps above the block's worst path inside the
+predictor. Among the budgeted ports the hit inputs are the tightest at SS, and the path from ``hit1_valid``
+to the ready register of ingest 1 is the block's worst setup path at TT and FF. Inside, the hit data go
+straight into pin flops and every ready comes from a flop.
 
 In shift mode every port has 1.2 ns of the shift period outside the block, and the block left at least
-+2,245.8 ps of setup slack at SS and +20.6 ps of hold slack at FF on the port paths, both on the APB inputs.
++2,305.7 ps of setup slack at SS (on ``track_ready``) and +23.1 ps of hold slack at FF (on the hit inputs) on
+the port paths.
 
 6. Distributor and consumers
 ============================
@@ -171,13 +172,15 @@ in functional mode ``scan_en`` must be 0. The chains are given in the following 
 ================  ==========================================  ==============
 chains            flops                                       ``scan_out``
 ================  ==========================================  ==============
-0, 1, 3, 4, 5, 6  1,375 each                                  inverted
-2                 1,375, the last 52 on ``apb_clk`` behind a  inverted
+0, 1, 4, 5, 6     1,381 each                                  inverted
+2                 1,381, the last 52 on ``apb_clk`` behind a  inverted
                   lockup latch
-7                 1,376                                       not inverted
+3, 7              1,382 each                                  not inverted
 ================  ==========================================  ==============
 
-Every scan flop inverts once, so a chain of odd length gives its input back inverted. The order of every
+Every scan flop inverts once, so a chain of odd length gives its input back inverted. Each ``core_clk``
+chain ends on a spare flop whose D is tied low, and chain 2 on an ``apb_clk`` flop that the reset decides,
+so every ``scan_out`` bit is known from the first clock edges after reset. The order of every
 chain is written to build/ut_track_finder/scan_chains.txt, which the tester's patterns need.
 ``make scan-shift`` shifts a pattern through the final netlist and checks every chain against that list,
 and it passed. The sign-off compared the netlists with ``scan_en`` = 0 only. Chain 2 ends on an
@@ -255,15 +258,15 @@ A Liberty cell holds one clock-to-output arc per output and clock, and the timin
 longest path. Each corner therefore has a second file for min analysis, in which the arc of every output
 whose shortest path is faster is shifted by the difference, measured in the session that wrote the model.
 At each corner 161 outputs have such a shift. The input pins' setup and hold arcs are the same in both
-files. The shift, taken as the difference of the two files, reaches 157.1 ps at SS and 74.9 ps at FF
-(``apb_prdata``) and 11.9 ps on the track outputs at FF. Read alone, the ``-max`` file would overstate the
+files. The shift, taken as the difference of the two files on the slower output edge, reaches 159.4 ps at
+SS and 74.8 ps at FF (``apb_prdata[15]``) and 12.8 ps on the track outputs at FF. Read alone, the ``-max`` file would overstate the
 hold slack of those outputs by as much. The supply ports are pg_pins at the corner's nominal voltage.
 
 9.3 What the models leave out
 -----------------------------
 
 The timing model leaves out the SDC's derates, 5% on cells and nets and 10% on the macros. At the ports
-these are worth up to 40.4 ps of setup slack and 28.4 ps of hold slack at SS, and 21.4 ps and 15.2 ps at FF.
+these are worth up to 36.5 ps of setup slack and 30.5 ps of hold slack at SS, and 20.1 ps and 16.2 ps at FF.
 The level above must keep that margin on the block's port paths or derate them itself.
 
 The fakeram macros have a typical view only, which serves every corner. Paths through them inside the block,
@@ -282,26 +285,27 @@ view, and then the LEF and the pair of Liberty files under a one-instance top, b
 under the block's clocks, and compares the setup and hold slack of every port. Pins, directions and the
 outline of the LEF, the Liberty cell and the netlist must match the block's. The LEF must obstruct every
 layer that it obstructs, and every routing layer up to its highest pin, over the whole outline, and each
-signal pin must touch the outline. The largest difference over 598 slacks was 0.93 ps at SS and 0.90 ps at
+signal pin must touch the outline. The largest difference over 598 slacks was 1.09 ps at SS and 1.07 ps at
 FF, within the check's 2 ps.
 
 At each corner the check also reads each SDC view on the routed block, with the corner's SPEF view read
 before and after it, and reads the committed SDC of the same mode in the same way in a session of its own
 (constraints/func.sdc without its driving cell). The setup and hold slack of every port and the block's
 worst slacks must agree within 5 ps, every port delay must name a register clock pin, and a view that
-sources a file fails. The results on the layout of run release-1.0 are given in the following table.
+sources a file fails. The results on the layout of run release-1.0.1 are given in the following table.
 
 =========  ======  ===============  ==================
 view       corner  slacks compared  largest difference
 =========  ======  ===============  ==================
 func SDC   SS      615              0.00 ps
-func SDC   FF      615              2.40 ps
+func SDC   FF      615              3.48 ps
 shift SDC  SS      610              0.00 ps
-shift SDC  FF      610              0.88 ps
+shift SDC  FF      610              0.76 ps
 =========  ======  ===============  ==================
 
 The differences at FF come from the register that each budget names, which the SDC picked nearest the mean
-clock arrival at SS. Read at FF, the committed SDC picks a register nearest the FF mean instead. A shift
-view whose budgets were written as numbers from the SS arrivals was 106.6 ps off in hold and 123.0 ps off
-in setup on every port at FF, and the check failed it (``make bad-views``). The views were read only with
+clock arrival at SS. Read at FF, the committed SDC picks a register nearest the FF mean instead. On the
+layout of run release-1.0, a shift view whose budgets were written as numbers from the SS arrivals was
+106.6 ps off in hold and 123.0 ps off in setup on every port at FF, and the check failed it
+(``make bad-views``). The views were read only with
 OpenSTA, the engine that wrote them.

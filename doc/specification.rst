@@ -454,7 +454,8 @@ meanwhile.
 
 This section states the latencies of the RTL as built, with ``LANES_PER_ENGINE`` = 1. A cycle is a
 ``core_clk`` cycle unless an APB cycle is named. The latencies were read from the RTL. The throughput figures
-of section 10.3 were measured by the testbench in the sign-off of run release-1.0.
+of section 10.3 were measured by the testbench in the sign-off of run release-1.0.1, and run release-1.0
+gave the same.
 
 10.1 Datapath
 -------------
@@ -492,7 +493,7 @@ dense window, so the credits never limit a lane whose ready is high.
 10.3 Throughput
 ---------------
 
-The sustained workload (``test=workload``) gave ``FIGURE region_cycles 1408`` in run release-1.0,
+The sustained workload (``test=workload``) gave ``FIGURE region_cycles 1408`` in run release-1.0.1,
 the 1,408 cycles per region that section 4.3 predicts for a worst-case region. The former needs about 516
 cycles for a worst-case region and the ingest takes one word per cycle per layer, so neither limits the
 rate.
@@ -501,7 +502,7 @@ The dense run (``test=dense``) prints the cycles of each of its timed regions as
 from the last end-of-region word of the region before to the region's own last end-of-region word, over
 all lanes. Each timed region holds doublets of one window size, dealt evenly to the two engines. The
 predicted cycles are the sum of T (section 4.3) over the doublets of one engine, or 11 cycles for each
-doublet of one engine when every doublet has P = 1. The regions of run release-1.0 are given in the
+doublet of one engine when every doublet has P = 1. The regions of run release-1.0.1 are given in the
 following table.
 
 =========  =========  ==============  =============  ===========  ===========
