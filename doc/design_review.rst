@@ -272,13 +272,12 @@ They are given in the following table, each with its outcome and the test or run
      - Table added in specification 2.3.
      - no test, text only
 
-4. Review of release 1.1
-========================
+4. Review of the flow after release 1.0
+=======================================
 
-The plan of release 1.1 was reviewed before its flow changes, by working cases through release 1.0's
-layout and records. Its cases are given in the following table, each with its outcome and the run or
-check that closes it. Main's flow, which carries these changes, has had one full build (run
-reset-fix-build), which is not signed off, so the table says where a case is still open.
+The flow changes after release 1.0 were reviewed before they were made, by working cases through release
+1.0's layout and records. The cases are given in the following table, each with its outcome and the run or
+check that closes it. Release 1.0.1 is built by this flow (run release-1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +308,11 @@ reset-fix-build), which is not signed off, so the table says where a case is sti
        are the tail of chain 2 (``SCAN_APB_CHAIN``). The reordered chains are traced and checked in
        flow/scan_order.tcl.
      - run groute-order: scan-shift simulation on all eight chains and the four-state reset simulation
-       on the reordered tree-stage netlist, both passed. In run reset-fix-build the sign-off's crossings
-       check passed on the reordered final layout, but its four-state reset check failed with
-       ``scan_out[0]`` unknown: chain 0 ended on a reset flop that loads unreset data after reset. Chains
-       of ``core_clk`` now end on spare flops with D tied (c69e4fb), not yet built to the end (open).
+       on the reordered tree-stage netlist, both passed. In run reset-fix-build the four-state reset check
+       failed with ``scan_out[0]`` unknown, because chain 0 ended on a reset flop that loads unreset data
+       after reset. Chains of ``core_clk`` now end on spare flops with D tied (c69e4fb). Run
+       release-1.0.1: crossings passed, and the four-state reset check and the shift simulation of all
+       eight chains passed on the final netlist.
    * - H3
      - The post-route ECO routes the whole block again, which moves hold on untouched endpoints by
        several ps, so its margin is 20 ps. A changed-net route reroutes clock leaves beside new SI hold
@@ -333,9 +333,9 @@ reset-fix-build), which is not signed off, so the table says where a case is sti
      - Power recovery before detailed route (flow/groute.tcl), where hold repair follows. After the ECO
        only threshold swaps, each kept while FF hold stays above the margin in both modes, with the shift
        mode checked in sessions of its own. Clock cells and synchronizers are left alone.
-     - Power recovery ran in run groute-order (2,242 cells resized). In run reset-fix-build the threshold
-       stage moved 1,137 cells back to RVT and held 25, and FF hold was +19.40 ps in func and +18.99 ps
-       in shift after the swaps. That layout is not signed off (open).
+     - Power recovery ran in run groute-order (2,242 cells resized). In run release-1.0.1 the threshold
+       stage moved 203 cells to LVT and 1,092 back to RVT and held 20 on short hold paths, FF hold was
+       +18.84 ps in func and +19.37 ps in shift after the swaps, and the sign-off passed in both modes.
    * - H5
      - The shift SDC view is written once in the SS session, so its port budgets are numbers off by about
        117 ps at FF (mean clock arrival 292.1 ps at SS, 175.5 ps at FF).
@@ -344,5 +344,34 @@ reset-fix-build), which is not signed off, so the table says where a case is sti
        register reference pins, and make the abstract LEF obstruct the whole die.
      - Both landed on main. On the layout of run release-1.0, ``make check-views`` read the func and
        shift SDC views within 2.40 ps of the committed SDCs at SS and FF, and failed a shift view written
-       as numbers (123.0 ps off at FF) and a LEF with an open strip (doc/integration.rst section 9.4).
-       Run reset-fix-build wrote the views but stopped before ``make check-views`` (open).
+       as numbers (123.0 ps off at FF) and a LEF with an open strip. Run release-1.0.1: the SDC views
+       read within 3.48 ps of the committed SDCs at SS and FF, and the models within 1.09 ps of the
+       routed block (doc/integration.rst section 9.4).
+
+5. Review of the core reset transfer
+====================================
+
+A core reset that met open ports was worked through the RTL of release 1.0 and its bench. The case is given
+in the following table with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - closed by
+   * - R1
+     - The ready registers of the hit ingest and the head valid of each lane queue take the synchronized
+       core reset one edge late. At the third ``core_clk`` edge after ``core_rst_n`` falls a stream can
+       hand over a word, and a lane give one, while the logic behind it resets, so the word is lost and
+       its source counts it taken.
+     - serious
+     - The core logic resets from a third flop behind the synchronizer (``rst_n_late``), one edge after
+       the synchronized reset has closed the readys and the head valids. The first stage still feeds
+       only the second, as the crossing rule asks.
+     - Run core-reset-bench: the ``core_reset`` run with every port open fails on the RTL of 1.0 at its
+       own reset edge and passes on the mended RTL. Run release-1.0.1: crossings passed, and the layout
+       is signed off. The bench sees the ports only (doc/release.rst section 6, limit 11).

@@ -6,7 +6,7 @@ Run record: groute-order
 ======
 
 Release 1.0 repairs hold after global route to 23 ps with BUFx2 cells, and most endpoints that need them
-are scan inputs. This run judges the first changes of release 1.1 at global route, before any detailed
+are scan inputs. This run judges the first flow changes after release 1.0 at global route, before any detailed
 route, against release 1.0's own flow rebuilt from commit 931c9b2 in a folder of its own (build base). All
 builds ran the flow from synthesis with ``THREADS`` 4 on the same machine, beside other jobs, so the run
 times are long and not comparable.

@@ -268,3 +268,24 @@ table.
      - 0
      - 69,689
      - reset-fix-build.rst
+   * - reset-fix-rebuild
+     - c69e4fb, ed1bb8b
+     - make signoff in the main checkout from scan stitching on; SIGNOFF PASS, spare report failed on
+       the spare flops that end the chains
+     - +30.55
+     - 0
+     - +18.84 (FF)
+     - none
+     - 0
+     - 69,695
+     - release-1.0.1.rst
+   * - release-1.0.1
+     - ed1bb8b, a6d71f1
+     - make signoff from an empty build/, then signoff --release; SIGNOFF PASS
+     - +30.55
+     - 0
+     - +18.84 (FF)
+     - none
+     - 0
+     - 69,695
+     - release-1.0.1.rst

@@ -94,7 +94,7 @@ bit-slice registers at FF have +20.1 ps (lane 0) and +20.4 ps (lane 1) (runs/rel
 
 - The changed-net ECO route was not tried on this build, so the func round routes the whole block.
 - The views were read back at SS and FF with OpenSTA only.
-- After the tag, ``make report-clock-tree`` of the next commit read this build's final.odb with final.spef:
+- After the release commit, ``make report-clock-tree`` of the next commit read this build's final.odb with final.spef:
   ``core_clk`` skew 47.9 ps at the 10,950 registers, mean arrival 312.4 ps at SS, against 50.1 ps and 353.5 ps
   at the tree stage with placement parasitics (runs/release-1.0/clock_tree_routed.txt). Under the same
   commit ``make bad-clock-tree`` passed its good cases and failed the slow-leaf SPEF at 234.3 ps of skew, and

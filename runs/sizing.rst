@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run record: trial synthesis and sizing
-=====================================
+======================================
 
 1. Purpose
 ==========

@@ -8,9 +8,9 @@ chi-square cut. It is a flat ASAP7 block with nine macros, clocked at 1.122 GHz 
 built by the project's own Yosys and OpenROAD scripts. The specification is doc/specification.rst,
 and what the chip must know of the block is in doc/integration.rst.
 
-![Cells by unit in the final layout of run release-1.0](runs/release-1.0.png)
+![Cells by unit in the final layout of run release-1.0.1](runs/release-1.0.1.png)
 
-The picture shows the final database of run release-1.0. Every standard cell is drawn in the colour of its unit,
+The picture shows the final database of run release-1.0.1. Every standard cell is drawn in the colour of its unit,
 each macro pale in the colour of its unit, and the bit-slice registers of the two fit lanes in black, in the
 columns that flow/bitslice.tcl gives them. Registers, macros and port buffers take their unit from their
 names, and every other cell takes the unit of the cells that it drives. `make picture` draws it with
@@ -18,130 +18,103 @@ flow/picture.tcl and flow/picture.py.
 
 ## 1. Results
 
-The figures come from run release-1.0 (runs/release-1.0.rst), in which `make signoff` on a clean checkout
-of commit 931c9b2 with build/ empty built the block, ran `signoff run signoff/ut_track_finder.toml` in both
-modes (`func`, `shift`) at SS, TT and FF, then every own check, and ended SIGNOFF PASS. The targets of signoff/ut_track_finder.limits.toml are
+The figures come from run release-1.0.1 (runs/release-1.0.1.rst), in which `make signoff` on a clean
+checkout of commit ed1bb8b with build/ empty built the block, ran `signoff run signoff/ut_track_finder.toml`
+in both modes (`func`, `shift`) at SS, TT and FF, then every own check under commit a6d71f1 (which changes
+no input of a build stage), and ended SIGNOFF PASS. The targets of signoff/ut_track_finder.limits.toml are
 given in the following table with their results.
 
 | target | limit | result | run |
 |---|---|---|---|
-| size | 100,000 cells, twice the planned 50,000, so at most 150,000 synthesized logic cells | 58,051 synthesized logic cells without buffers and ties, 70,536 placed cells | release-1.0 |
-| static IR drop | 2.5% of the supply on each rail | 1.94% on VDD (13.6 mV at TT) | release-1.0 |
-| signal layers | M1 to M7 | no signal net above M7 | release-1.0 |
-| supply layers | up to M9 | no net above M9 | release-1.0 |
-| macro power | stated as 2.0 mW a bank and 3.0 mW for the queue | 35.4 mW of macros in 57.1 mW, sustained workload at TT | release-1.0 |
-| clocks, `func` | `core_clk` 891.265 ps, `apb_clk` 10 ns, uncertainty 27 ps setup and 8 ps hold | setup +19.5 ps at SS, +108.0 ps at TT, +148.0 ps at FF; hold +13.9 ps at FF, +33.1 ps at TT, +52.9 ps at SS | release-1.0 |
-| clock, `shift` | 4 ns on both clock pins | setup +1821.3 ps at SS; hold +25.1 ps at TT and +13.9 ps at FF | release-1.0 |
-| port budgets, `func` and `shift` | outside the block: hit streams 580 ps, `track_ready` 360 ps, track outputs 400 ps, APB 4 ns, others 446 ps; 1.2 ns in shift | met at every port (sign-off `slack` and `constrained`) | release-1.0 |
-| port drivers and loads | `BUFx4_ASAP7_75t_R`, 10 fF | set by both SDCs and held at every corner | release-1.0 |
-| region budget | at most 1,536 cycles (`bench_region_cycles`) | 1,408 cycles (`FIGURE region_cycles`) | release-1.0 |
-| die area | 19,744 to 19,745 um2 (`die_area_um2`) | 19,744.8 um2, 198.72 x 99.36 um | release-1.0 |
+| size | 100,000 cells, twice the planned 50,000, so at most 150,000 synthesized logic cells | 58,054 synthesized logic cells without buffers and ties, 69,695 placed cells | release-1.0.1 |
+| static IR drop | 2.5% of the supply on each rail | 1.94% on VDD (13.6 mV at TT) | release-1.0.1 |
+| signal layers | M1 to M7 | no signal net above M7 | release-1.0.1 |
+| supply layers | up to M9 | no net above M9 | release-1.0.1 |
+| macro power | stated as 2.0 mW a bank and 3.0 mW for the queue | 35.4 mW of macros in 57.1 mW, sustained workload at TT | release-1.0.1 |
+| clocks, `func` | `core_clk` 891.265 ps, `apb_clk` 10 ns, uncertainty 27 ps setup and 8 ps hold | setup +30.5 ps at SS, +113.0 ps at TT, +153.0 ps at FF; hold +18.8 ps at FF, +35.7 ps at TT, +60.2 ps at SS | release-1.0.1 |
+| clock, `shift` | 4 ns on both clock pins | setup +1791.7 ps at SS; hold +35.0 ps at TT and +18.8 ps at FF | release-1.0.1 |
+| port budgets, `func` and `shift` | outside the block: hit streams 580 ps, `track_ready` 360 ps, track outputs 400 ps, APB 4 ns, others 446 ps; 1.2 ns in shift | met at every port (sign-off `slack` and `constrained`) | release-1.0.1 |
+| port drivers and loads | `BUFx4_ASAP7_75t_R`, 10 fF | set by both SDCs and held at every corner | release-1.0.1 |
+| region budget | at most 1,536 cycles (`bench_region_cycles`) | 1,408 cycles (`FIGURE region_cycles`) | release-1.0.1 |
+| die area | 19,744 to 19,745 um2 (`die_area_um2`) | 19,744.8 um2, 198.72 x 99.36 um | release-1.0.1 |
 
 The sign-off's standing bars and the project's own checks are given in the following table.
 
 | check | bar | result | run |
 |---|---|---|---|
-| derates | 5% on cells and nets, 10% on the macros | set by both SDCs | release-1.0 |
-| port skew at SS | sign-off's `clocks` check in both modes | 47.7 ps at most, `clocks` passed | release-1.0 |
-| clock slew at TT | 60 ps | 35.4 ps | release-1.0 |
-| slew, capacitance | Liberty limits at every corner | none over (`electrical`) | release-1.0 |
-| routing | no violation, open or short | none | release-1.0 |
-| DRC | no judged marker | none; 29,884 markers of rules that stock blocks break are not judged | release-1.0 |
-| LVS | clean | pass; the metal was traced to the cells' pins, because the kit has no LVS deck | release-1.0 |
-| equivalence | final netlist as the synthesized one and the RTL | proved, with `scan_en` at 0 | release-1.0 |
-| testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 gate-level runs on both netlists | release-1.0 |
-| coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | release-1.0 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors in section 2) | release-1.0 |
-| recorded figures | within 2% of runs/signoff.csv | all 16 items within | release-1.0 |
+| derates | 5% on cells and nets, 10% on the macros | set by both SDCs | release-1.0.1 |
+| port skew at SS | sign-off's `clocks` check in both modes | 48.2 ps at most, `clocks` passed | release-1.0.1 |
+| clock slew at TT | 60 ps | 38.2 ps | release-1.0.1 |
+| slew, capacitance | Liberty limits at every corner | none over (`electrical`) | release-1.0.1 |
+| routing | no violation, open or short | none | release-1.0.1 |
+| DRC | no judged marker | none; 30,493 markers of rules that stock blocks break are not judged | release-1.0.1 |
+| LVS | clean | pass; the metal was traced to the cells' pins, because the kit has no LVS deck | release-1.0.1 |
+| equivalence | final netlist as the synthesized one and the RTL | proved, with `scan_en` at 0 | release-1.0.1 |
+| testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 gate-level runs on both netlists | release-1.0.1 |
+| coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | release-1.0.1 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (survivors in section 2) | release-1.0.1 |
+| recorded figures | within 2% of runs/signoff.csv | all 16 items within, and runs/signoff.csv written again from this run | release-1.0.1 |
 | outline | frozen at 198.72 x 99.36 um | frozen die, synthesized cells and macros 58.37% of the core (sized for 54% at freeze) | window-cap-place |
-| routed utilization | reported | 68.1% of the core | release-1.0 |
-| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 47.9 ps on the routed block with its SPEF, mean arrival 312.4 ps at SS (50.1 ps at the clock-tree stage) | release-1.0, `make report-clock-tree` (section 2) |
-| scan chains | 8, lengths within 4 flops | 8 chains of 1,375 or 1,376 flops, each shifted correctly through the final netlist | release-1.0 |
-| reset, four-state | no control output unknown | none unknown | release-1.0 |
-| SLVT share | at most 32% of cells | 0% (LVT 5.25%) | release-1.0 |
-| bit-slice registers | none moved after routing | 1,842 registers, none moved | release-1.0 |
-| hand-off views | port slacks within 2 ps of the routed block's | read back at SS and FF (`make check-views`) | release-1.0 |
+| pins | die, rows and pins of release 1.0 (`make check-pins`) | all 378 pins, 1,484 rows and the die equal, order along every edge kept | release-1.0.1 |
+| routed utilization | reported | 68.7% of the core | release-1.0.1 |
+| `core_clk` skew at registers | own limit 89.1 ps (10% of the period) | 50.4 ps on the routed block with its SPEF, mean arrival 312.4 ps at SS (53.5 ps at the clock-tree stage) | release-1.0.1, `make report-clock-tree` |
+| scan chains | 8, lengths within 4 flops | 8 chains of 1,381 or 1,382 flops, each shifted correctly through the final netlist | release-1.0.1 |
+| reset, four-state | no control output unknown | none unknown, every `scan_out` bit included | release-1.0.1 |
+| SLVT share | at most 32% of cells | 0% (LVT 3.34%) | release-1.0.1 |
+| bit-slice registers | none moved after routing | 1,842 registers, none moved | release-1.0.1 |
+| hand-off views | port slacks within 2 ps of the routed block's | read back at SS and FF (`make check-views`) | release-1.0.1 |
+| spare cells | every spare placed, its inputs tied, clocked and chained as listed (`make report-spares`) | 752 spares, 664 gates and flops free besides the ties, 7 of the flops ending the `core_clk` chains | release-1.0.1 |
+| hold cells | reported | 4,940 cells of 503.1 um2, 5.07% of the cell area | release-1.0.1 |
 
 ## 2. Status
 
 The outline was fixed at RTL freeze, commit 3f24024 (runs/rtl-freeze.rst).
 
-Release 1.0 is closed (doc/release.rst). `make signoff` on a clean checkout of commit 931c9b2 with build/
-empty took 177 minutes (run release-1.0) and gave SIGNOFF PASS in both modes at SS, TT and FF, every own
-check passed, and the sign-off with `--release` passed on the same build. Tag `v1.0` differs from 931c9b2
-only in README.md, doc/ and runs/. Every hit inside a stereo window is paired, in blocks of four
-(specification sections 2.3, 3.4 and 4.3), with a 32-bit track count in the end-of-region word. The bench
-passes its twelve runs against the model, including two 256 x 256 doublets (specification section 10.3).
+Release 1.0.1 is closed (doc/release.rst). `make signoff` on a clean checkout of commit ed1bb8b with
+build/ empty gave SIGNOFF PASS in both modes at SS, TT and FF (run release-1.0.1), every own check passed
+under a6d71f1, and the sign-off with `--release` passed on the same build. The lock check was not
+applicable in that checkout, which did not stand where the sign-off finds the specification's locked
+files, and it passed when run alone there and in the full sign-off of run reset-fix-rebuild, whose layout
+is byte-identical. Main at the commit of this README builds the same layout, because no input of a build
+stage has changed since ed1bb8b (the stage stamps hash them). Every hit inside a stereo window is paired,
+in blocks of four (specification sections 2.3, 3.4 and 4.3), with a 32-bit track count in the
+end-of-region word. The bench passes its twelve runs against the model, including two 256 x 256 doublets
+(specification section 10.3).
 
-Closed at commit 19bc250: the interface (doc/interface.rst), the review table (doc/design_review.rst), the
-floorplan and clock-tree derivation (doc/floorplan.rst), the reference model and its cases, the RTL of every
-unit at full size, the testbench, the constraints of both modes, and the whole flow from synthesis to GDS
-with scan stitching, clock trees, routing, a scripted ECO stage on the routed database (hold in shift mode,
-then setup and hold in func, then a threshold swap that leaves the wires as they are) and the hand-off views.
-`make own-checks-bad` shows each own check failing on a spoiled input. signoff/pending is empty.
-`LANES_PER_ENGINE` is 1, set from the trial synthesis (runs/sizing.rst). Flat timing across a hierarchy does
-not apply, because the block is flat.
-
-Main is not signed off. Its figures in section 1 are still release 1.0's, from commit 931c9b2, and main
-no longer rebuilds that layout (tag `v1.0` does).
-
-Since v1.0 the RTL has changed once. The core logic takes its reset from a third flop behind the core
-reset synchronizer, one `core_clk` edge after the synchronized reset has closed every hit ready and track
-valid, so no port takes or gives a word at the edge where the logic behind it resets (commit df81aa2,
-specification sections 5.2 and 10.5). The ports still fall at the third edge after `core_rst_n` falls, the
+Release 1.0.1 corrects the core reset transfer of release 1.0. The core logic takes its reset from a third
+flop behind the core reset synchronizer, one `core_clk` edge after the synchronized reset has closed every
+hit ready and track valid, so no port takes or gives a word at the edge where the logic behind it resets
+(specification sections 5.2 and 10.5). The ports still fall at the third edge after `core_rst_n` falls, the
 logic resets at the fourth, and the earliest hit ready comes 5 edges after the rise instead of 4. The
-bench's `core_reset` run now also resets the slice in full-rate traffic with every port open and fails on
-a transfer from the fourth edge on. Run with release 1.0's RTL and its reset edge (the third), it fails
-(runs/core-reset-bench.rst). The specification also states the stream rates, the skid buffer's wait and
-the reset and APB latencies as built (sections 4.3, 10.1, 10.4 and 10.5).
+bench's `core_reset` run resets the slice in full-rate traffic with every port open and fails on a
+transfer from the fourth edge on (runs/core-reset-bench.rst). Release 1.0 was built from commit 931c9b2
+(run release-1.0) and is described in doc/release.rst section 8.
 
-The change needs a new layout. Run reset-fix-build (`make signoff` with build/ empty, under df81aa2 and,
-from the ECO on, 4a22e9d) passed 29 sign-off checks in both modes at SS, TT and FF, crossings included,
-with setup +30.7 ps at SS and hold +19.4 ps at FF (runs/reset-fix-build.rst). It is not signed off:
+Closed: the interface (doc/interface.rst), the review table (doc/design_review.rst), the floorplan and
+clock-tree derivation (doc/floorplan.rst), the reference model and its cases, the RTL of every unit at full
+size, the testbench, the constraints of both modes, and the whole flow from synthesis to GDS with scan
+stitching and chain ordering, clock trees, routing, a scripted ECO stage on the routed database (hold in
+shift mode, then setup and hold in func, then a threshold swap that leaves the wires as they are) and the
+hand-off views. `make own-checks-bad` shows each own check failing on a spoiled input. signoff/pending is
+empty. `LANES_PER_ENGINE` is 1, set from the trial synthesis (runs/sizing.rst). Flat timing across a
+hierarchy does not apply, because the block is flat.
 
-- the frozen check stopped on its start, which holds release 1.0's die, rows and pins but no cell. Commit
-  65ba5d9 drops the [frozen] table and compares them with `make check-pins`, which passed on that build's
-  final DEF and fails on a moved pin and a lower die (`make bad-pins`);
-- the four-state reset check failed its final netlist, since chain 0 ended on a flop that the reset
-  decides but that then loads unreset data, and `scan_out[0]` stayed unknown. Commit c69e4fb ends each
-  `core_clk` chain on its nearest spare flop, whose D is tied, and the check passes on the stitched
-  netlist of that build's placement;
-- the own checks after the reset check did not run on it.
+The sign-off configuration has no [frozen] table. The sign-off's frozen check stops on a start that holds
+no cell, even when it keeps only pins, pin order and outline (`signoff` 1.6d, tried again on the layout of
+run reset-fix-build), so `make check-pins` holds the die, rows and pins to release 1.0's instead
+(signoff/release-1.0-pins.def).
 
-A rebuild from c69e4fb, every stage from scan stitching on, reached detailed route with no violation
-(setup +11.61 ps at SS and hold +14.27 ps at FF after global route). Its ECO rounds, sign-off and own
-checks have not run.
+Open items and known limits of release 1.0.1 are listed in doc/release.rst sections 6 and 7. In short:
 
-Main's flow also differs from release 1.0's in what follows, none of it yet signed off:
-
-- Chains reordered after the tree by FF clock arrival (flow/scan_order.tcl), HB delay cells for hold repair
-  only, power recovery before hold repair, hold margins by class from the measured route loss
-  (doc/floorplan.rst section 9), spare gates and scan flops in placement (`make report-spares`), a
-  threshold stage that checks hold in both modes and gives back LVT for leakage (1,137 cells back to RVT
-  in run reset-fix-build), and `make report-power`. With the committed margins (24 ps, 29 ps) the final
-  layout of run reset-fix-build holds 4,939 hold cells of 503.0 um2, against 6,775 and 494 um2 in release
-  1.0's rebuilt layout, and 9,916 um2 of cells against 9,816 (runs/reset-fix-build.rst,
-  runs/hold-baseline.rst).
-- `make own-checks` includes the spare report, the hold-cell count, the power report and the pin check on
-  the final database.
-- ECO route mode `patch` (flow/eco.tcl) is not the default: on release 1.0's rebuilt layout its scratch
-  route ends with one short between a held clock leaf and a hold cell's net (runs/eco-patch-route.rst).
-  The ECO's func round routes the whole block with a 20 ps hold margin.
-- Views: the shift SDC view is written by OpenSTA after sourcing constraints/shift.sdc, the abstract LEF
-  obstructs the whole die, and `make check-views` reads both SDC views at SS and FF (doc/integration.rst
-  section 9.4, on the layout of run release-1.0).
-- `make report-clock-tree` reads the routed block with final.spef as well as the tree stage.
-- doc/design_review.rst section 4 lists review cases H1 to H5 with their state.
-
-Open items and known limits of release 1.0 are listed in doc/release.rst sections 5 and 6. In short:
-
-- The ECO's func round routes the whole block again (3,771 s in run release-1.0). Routing only the changed
-  nets, with DRT-1231 retried, left 1,069 markers where new cells sit under kept wires
-  (runs/eco-incremental.rst section 6).
+- The ECO's func round routes the whole block again with a 20 ps hold margin. Route mode `patch`
+  (flow/eco.tcl), which routes only the changed nets, ended with one short on release 1.0's rebuilt layout
+  (runs/eco-patch-route.rst) and is not the default.
 - The macro timing views are typical only, so paths through the macros, their power and the IR drop are
   estimates.
 - A dense doublet issues about 0.55 quadruplets a cycle, because each further block pair takes 13 cycles of
   search (specification section 4.3).
+- The bench's reset check sees the ports only, where the RTL of 1.0 and 1.0.1 close at the same edge, so it
+  fails the RTL of 1.0 only at that RTL's own reset edge (runs/core-reset-bench.rst).
 - Three mutants of the draw survive, and no legal stimulus shows them. A bank clock gate's reset term,
   stuck, adds only clock edges without an access, after which the macro's read data is unknown and unused. A
   carry-save bit of lane 0's Y rounding sum is 0 for every quadruplet, which a SAT proof over all 16-bit
